@@ -1,0 +1,188 @@
+Dardanelle-GBT design review
+============================
+
+The plan was reviewed before design work by reading concrete cases through
+it, and a second reading of the plan and the requirements added cases S1 to
+S5. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the testbench run (``+test=NAME``
+of tb/dardanelle_gbt_tb.sv) or flow run that covers it. The result column
+names the run record that shows the outcome.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The parent slot was picked from the node that was running, so a
+       parent arriving during the previous scan landed in the slot in use,
+       a one-record node scanned before its parent arrived, and two parents
+       in a row overwrote each other
+     - Serious
+     - Slots are empty, filling or full. ``hin`` fills the oldest empty slot
+       from the first beat to ``hin_tlast``, and a node scans the oldest full
+       slot once it is full
+     - ``node_pairs``: parent during the previous scan, two parents back to
+       back, a short node whose parent stalls halfway
+   * - R2
+     - Sibling totals summed from the parent as it was written could belong
+       to the next parent (parent H 50,000, child 30,000, next parent 12,000
+       gives -18,000)
+     - Serious
+     - The ingress sums the records that do not match the build side as the
+       sibling totals
+     - ``node_pairs``: a next parent with other totals streams in during
+       the accumulate
+   * - R3
+     - ``rec_tready`` had two readings, one of which took node k+1's records
+       with node k's configuration
+     - Serious
+     - ``rec_tready`` is high only from a sampled start to the last record
+       of the count
+     - ``stream_errors``: the DMA offers the next node's records right after
+       the last one, with an assertion that none is taken before the start
+   * - R4
+     - A ring reset during a node let a new start complete with the old
+       node's acknowledge, and the core then waited forever
+     - Serious
+     - Station busy includes the synchronized core busy level, which a ring
+       reset cannot clear. The core drops its results if the request fell
+     - ``ring_reset``: reset in mid-stream, start in the first ring cycle
+       after it, then a normal node
+   * - R5
+     - An edge-triggered start during the 128-cycle lane clear was lost
+     - Serious
+     - The start is a level taken when the core is idle and ready. A ready
+       level crosses to the station, which refuses starts while it is low
+       and keeps a sticky ``core_reset`` bit
+     - ``core_reset``: reset in mid-traffic, start in the first ring cycle
+       after it
+   * - R6
+     - After a core reset the rest of a stream became a new node and a
+       shifted parent
+     - Serious
+     - The start carries the record count. Misplaced ``rec_tlast`` or
+       ``hin_tlast`` sets an error bit, a wrong-length parent is dropped, a
+       count of zero skips accumulation, and the integration notes require
+       both streams to be flushed
+     - ``stream_errors``: short, long and tlast-less parents, a count that
+       disagrees with ``rec_tlast``, a zero-record node
+   * - R7
+     - The first floorplan put parent bank 1 on the east edge, leaving 57 um
+       for 520 pins and about 5,100 um2 of cells in 5,700 um2
+     - Serious
+     - Parent banks in the south middle, a full-height east strip for the
+       histogram port, the gain pipeline above the parent banks
+     - Flow through global placement: congestion map and
+       scripts/check_floorplan.tcl
+   * - R8
+     - Point feeds at bump pitch gave about 3.8% IR drop in the lane strip
+     - Serious
+     - Feeds are bump-sized patches, the M8 and M9 mesh is finest over the
+       lane strip, and the integration notes state the bump pitch
+     - Sign-off ``ir`` on the routed database
+   * - R9
+     - A fixed eight-cycle step per bin missed 2 x 6 x 128 at six lanes
+     - Minor
+     - Two cycles per feature of the group
+     - ``workload``: ``FIGURE scan_cycles`` against 2 x ``LANES`` x 128
+   * - R10
+     - Keep-the-first on equal gains reported feature 1 before feature 0,
+       because candidates arrive bin by bin
+     - Minor
+     - On equal gains compare feature, then bin
+     - ``splits``: directed ties
+   * - R11
+     - The bypass could add a record to a stale sum across a node boundary
+     - Minor
+     - A valid bit in each stage, clear for bubbles and at a node start
+     - ``node_pairs``: node k's last and node k+1's first record on one bin
+   * - R12
+     - With a minimum child Hessian of 0, a split that sends every record to
+       one side can win
+     - Minor
+     - Withdrawn. The fix excluded sides with zero Hessian, which also
+       excludes valid splits (S4). The minimum child Hessian is the
+       specification's guard, and the interface document tells the tree
+       builder to set it to 1 or more to forbid empty sides
+     - ``splits``: minimum 0 with lambda 0 and above 0
+   * - R13
+     - The lane columns fit the core's height only when abutted
+     - Minor
+     - The banks in a column abut
+     - Flow floorplan and scripts/check_floorplan.tcl
+   * - R14
+     - Hold buffers on the macro inputs were missing from the cell budget
+     - Minor
+     - A hold-buffer line in the estimate, and the macro clock pins hung on
+       the register tree after the tree is built
+     - Hold-buffer count after clock tree repair, in runs/
+   * - R15
+     - The first scan read can meet the last record's write of the same bin
+     - Minor
+     - The scan reads the banks from five cycles after the last record
+     - ``node_pairs``: a node whose last record hits bin 0 of group 0
+   * - R16
+     - The plan said neither macro had a usable model, but the 256x256
+       bank's model has the LEF's ports
+     - Minor
+     - Only the register file needs a model of its own. The project still
+       writes a plain-write model of the 256x256 bank, because the kit's
+       model ORs each write into the old word
+     - None needed
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core-only reset the station's request was still high, so the
+       abandoned node restarted by itself with its old configuration
+     - Serious
+     - The station lowers its request when the synchronized ready level
+       falls, and the core ignores the request until it has seen it low
+     - ``core_reset``: no start is taken after the reset until a new one is
+       written
+   * - S2
+     - Busy came only from the synchronized core level, so for two ring
+       cycles after a start a status read showed idle and a second start was
+       accepted and lost
+     - Serious
+     - Station busy is its own request or the synchronized acknowledge or
+       the synchronized core busy level
+     - ``ring_protocol``: status read and second start in the ring cycles
+       right after a start
+   * - S3
+     - Parent prefetch and scan reads met on the single-port parent bank
+       with no priority stated
+     - Serious
+     - Scan reads win. The ``hin`` beat waits in a two-beat buffer and
+       ``hin_tready`` falls when it is full
+     - ``prefetch``: a full-rate parent during a scan of the other slot
+   * - S4
+     - Sides with zero Hessian were excluded, which drops valid splits
+       (G = 1000, H = 0 beside G = -1000, H = 9 gains 1,100,000)
+     - Serious
+     - Only the minimum child Hessian and NaN exclude a candidate
+     - ``splits``: the worked case
+   * - S5
+     - A root node left out records by a child-select bit that has no
+       meaning yet
+     - Serious
+     - With the root flag set, every record matches the build side
+     - ``root_mixed``: a root whose records carry mixed child-select bits

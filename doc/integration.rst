@@ -1,0 +1,36 @@
+Dardanelle-GBT integration notes
+================================
+
+Dardanelle-GBT is a flat ASAP7 block with ten SRAM macros inside. It takes
+records from the column-store DMA on its west edge, exchanges histograms with
+the histogram cache on its east edge, and sits on the register ring on its
+north edge. The hand-off views are the GDS, the LEF, Liberty at SS and FF, the
+netlist with SPEF, and the SDC of each mode.
+
+Streams after a core reset
+--------------------------
+
+A reset of the core alone (``rst_n``) abandons the node in progress and
+empties both parent slots. The DMA must flush the rest of that node's record
+stream, and the histogram cache must flush the rest of any parent it was
+sending on ``hin``. Neither is taken for the next node: the block accepts
+records only after a new start, and exactly the new count of them, and a
+parent only from its first beat. The tree builder sees ``core_reset`` in
+``STATUS`` and starts the node again.
+
+Cache ordering
+--------------
+
+The histogram cache must accept ``hout`` beats without waiting for ``hin`` to
+be taken. A scan can stall on ``hout_tready`` while ``hin_tready`` is low,
+because the parent buffer fills behind the scan's reads, so a cache that
+waits for ``hin`` before taking ``hout`` deadlocks the block.
+
+Register ring
+-------------
+
+The block answers ring station 1. The tree builder writes ``COUNT``,
+``LAMBDA`` and ``MIN_HESSIAN``, then ``CONTROL`` with the start bit, and polls
+``STATUS`` until ``busy`` clears. A refused write (kind 3) changes nothing,
+and the builder repeats it once ``busy`` has cleared. ``MIN_HESSIAN`` of 1 or
+more keeps both sides of every split weighted.
