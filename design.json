@@ -40,7 +40,16 @@
     "timescale": "1ns/1fs",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_bin",
+      "+test=node_pairs",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=stream_errors",
+      "+test=ring_protocol",
+      "+test=splits",
+      "+test=prefetch",
+      "+test=root_mixed"
     ]
   },
   "spec": "doc/specification.rst",

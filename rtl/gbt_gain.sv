@@ -1,0 +1,164 @@
+// Split gain GL^2/(HL+lambda) + GR^2/(HR+lambda) in binary32, one candidate
+// per cycle at a fixed latency. The four sums are converted, the gradients
+// squared while lambda is added to the Hessians, both sides divided and the
+// quotients added, each step rounding to nearest even as the reference model
+// does. A NaN quotient (0/0) makes the gain the canonical NaN, and otherwise
+// an infinite one (x/0) makes it +inf.
+module gbt_gain #(
+  parameter int TAG_WIDTH = 16,
+  // conversion 2, square or denominator 2, divide 15, final add 2
+  localparam int LATENCY = 21
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 in_valid,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  input  logic [31:0]          left_gradient,
+  input  logic [31:0]          left_hessian,
+  input  logic [31:0]          right_gradient,
+  input  logic [31:0]          right_hessian,
+  input  logic [31:0]          lambda,
+  output logic                 out_valid,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic [31:0]          out_gain,
+  output logic                 out_nan
+);
+
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] INFINITY = 32'h7F80_0000;
+
+  // Integer to binary32. The sums must come straight from flops, because the
+  // first stage negates them and counts their leading zeros.
+  logic [31:0] left_gradient_float;
+  logic [31:0] right_gradient_float;
+  logic [31:0] left_hessian_float;
+  logic [31:0] right_hessian_float;
+
+  gbt_fp_from_int #(.SIGNED(1'b1)) left_gradient_convert (
+    .clk   (clk),
+    .value (left_gradient),
+    .result(left_gradient_float)
+  );
+
+  gbt_fp_from_int #(.SIGNED(1'b1)) right_gradient_convert (
+    .clk   (clk),
+    .value (right_gradient),
+    .result(right_gradient_float)
+  );
+
+  gbt_fp_from_int #(.SIGNED(1'b0)) left_hessian_convert (
+    .clk   (clk),
+    .value (left_hessian),
+    .result(left_hessian_float)
+  );
+
+  gbt_fp_from_int #(.SIGNED(1'b0)) right_hessian_convert (
+    .clk   (clk),
+    .value (right_hessian),
+    .result(right_hessian_float)
+  );
+
+  // Numerators and denominators. Lambda is not pipelined: it is used two
+  // cycles after a candidate enters and must be held while candidates are in
+  // flight.
+  logic [31:0] left_numerator;
+  logic [31:0] right_numerator;
+  logic [31:0] left_denominator;
+  logic [31:0] right_denominator;
+
+  gbt_fp_square left_square (
+    .clk    (clk),
+    .operand(left_gradient_float),
+    .result (left_numerator)
+  );
+
+  gbt_fp_square right_square (
+    .clk    (clk),
+    .operand(right_gradient_float),
+    .result (right_numerator)
+  );
+
+  gbt_fp_add left_denominator_add (
+    .clk   (clk),
+    .augend(left_hessian_float),
+    .addend(lambda),
+    .sum   (left_denominator)
+  );
+
+  gbt_fp_add right_denominator_add (
+    .clk   (clk),
+    .augend(right_hessian_float),
+    .addend(lambda),
+    .sum   (right_denominator)
+  );
+
+  // quotients
+  logic [31:0] left_quotient;
+  logic [31:0] right_quotient;
+
+  gbt_fp_div left_divide (
+    .clk     (clk),
+    .dividend(left_numerator),
+    .divisor (left_denominator),
+    .quotient(left_quotient)
+  );
+
+  gbt_fp_div right_divide (
+    .clk     (clk),
+    .dividend(right_numerator),
+    .divisor (right_denominator),
+    .quotient(right_quotient)
+  );
+
+  // Special quotients bypass the adder as its augend with a zero addend,
+  // which it passes through exactly.
+  logic left_special;
+  logic right_special;
+  logic any_nan;
+  logic [31:0] augend;
+  logic [31:0] addend;
+
+  assign left_special = &left_quotient[30:23];
+  assign right_special = &right_quotient[30:23];
+  assign any_nan = (left_special & left_quotient[22]) | (right_special & right_quotient[22]);
+  assign augend = any_nan ? QUIET_NAN : ((left_special | right_special) ? INFINITY : left_quotient);
+  assign addend = (left_special | right_special) ? 32'd0 : right_quotient;
+
+  gbt_fp_add gain_add (
+    .clk   (clk),
+    .augend(augend),
+    .addend(addend),
+    .sum   (out_gain)
+  );
+
+  logic [1:0] nan_q;
+
+  always_ff @(posedge clk) begin
+    nan_q <= {nan_q[0], any_nan};
+  end
+
+  assign out_nan = nan_q[1];
+
+  // valid and tag
+  logic [LATENCY-1:0] valid_q;
+  logic [TAG_WIDTH-1:0] tag_q [LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[LATENCY-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q[0] <= in_tag;
+    for (int i = 1; i < LATENCY; i++) begin
+      tag_q[i] <= tag_q[i-1];
+    end
+  end
+
+  assign out_valid = valid_q[LATENCY-1];
+  assign out_tag = tag_q[LATENCY-1];
+
+endmodule

@@ -1,0 +1,20 @@
+// Parent bank: two slots of 128 bins, four features a word
+module gbt_parent_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
