@@ -18,6 +18,11 @@ records only after a new start, and exactly the new count of them, and a
 parent only from its first beat. The tree builder sees ``core_reset`` in
 ``STATUS`` and starts the node again.
 
+The cache must have dropped the rest of a parent cut off by a core reset
+before ``hin_tready`` rises again, which is 128 cycles after the reset ends
+(the lane clear). Beats offered after that are taken as a new parent from its
+first beat.
+
 Cache ordering
 --------------
 

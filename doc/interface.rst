@@ -226,9 +226,11 @@ written data when it is accepted, and with kind 3 and data 0 when it is
 refused. A request to an address that is not in the map is answered with kind
 3 and data 0.
 
-While ``ring_rst_n`` is low, or in the first ``ring_clk`` cycle after it
-rises, the station drives ``ring_out_valid`` low and drops the words that
-arrive.
+While ``ring_rst_n`` is low the station drives ``ring_out_valid`` low and
+drops the words that arrive. The reset passes a two-flop synchronizer, so the
+words sampled at the first two rising ``ring_clk`` edges after ``ring_rst_n``
+rises are dropped too, and the word sampled at the third edge is the first
+that is answered or passed on.
 
 Registers
 ---------
@@ -298,7 +300,9 @@ Registers
      - R
      - Hessian total of the other records, uint32
 
-Unused bits read as zero. Every register resets to zero on a ring reset.
+Unused bits read as zero. Every register resets to zero on a ring reset. A
+write to a read-only register (``ID`` and 0x10 to 0x17) is refused. A write to
+``STATUS`` is always accepted and echoed, and only its bit 3 clears anything.
 ``CONTROL[0]`` reads as the station's own request. Bits of a split register
 other than those listed are zero, and a split register with ``found`` clear is
 zero throughout, as is its gain register.
@@ -349,6 +353,9 @@ Status bits
        results were taken
 
 Bits 2, 4 and 5 are loaded together with the results at the end of a node.
+A node with a count of zero has no last record and reports ``record_error``
+clear. A parent dropped in the same cycle in which the core hands its results
+over counts for the next node.
 
 Node start and completion
 -------------------------
@@ -372,10 +379,18 @@ its request. The core then lowers its acknowledge, and ``busy`` clears once
 the station sees that. The tree builder starts a node, polls ``STATUS`` until
 ``busy`` is clear, and reads the results.
 
+The station learns of a core reset only when the synchronized ready level
+falls, two or three ring cycles after the core's ready register clears. A
+start written in that window is accepted (kind 2) and then dropped: the
+request falls with ready, ``core_reset`` is set, ``done`` stays clear and the
+core never runs the node. The tree builder reads ``core_reset`` and starts the
+node again once ``ready`` is set.
+
 Record ingress
 --------------
 
-``rec_tready`` is a register output. It rises in the cycle after the core
+``rec_tready`` is a register output, gated only by the core reset so that it
+falls as soon as ``rst_n`` falls. It rises in the cycle after the core
 takes a start and falls in the cycle after the node's last record (by the
 count) is accepted, so exactly ``COUNT`` records are accepted. It is low in
 every other cycle: before the start, during the lane clear and in reset. A
@@ -401,8 +416,9 @@ beat 255. A ``hin_tlast`` on any other beat, or a beat 255 without
 accepts and discards beats up to and including the next ``hin_tlast``, so the
 following parent starts in step.
 
-A normal node scans the oldest full slot, and its scan waits until that slot
-is full. The slot becomes empty when the scan has read its last bin. A root
+Slots are filled and scanned in first-in, first-out order, and the slot of
+a dropped parent is reused by the next parent. A normal node scans the oldest
+full slot, and its scan waits until that slot is full. The slot becomes empty when the scan has read its last bin. A root
 node uses no slot.
 
 Scan reads and ``hin`` writes meet in one single-port bank when the scan
@@ -410,7 +426,9 @@ reads one slot while a parent fills the other. The scan read always wins. The
 ``hin`` beat then waits in a two-beat buffer, and ``hin_tready`` falls while
 that buffer is full. ``hin_tready`` is also low while no slot is empty or
 filling (and no parent is being discarded), during a core reset, and until
-the lane clear after it has finished.
+the lane clear after it has finished. Like ``rec_tready``, ``hin_tready``,
+``hout_tvalid`` and ``ring_out_valid`` fall as soon as the reset of their
+domain is asserted.
 
 The histogram cache must accept ``hout`` beats without waiting for ``hin`` to
 be taken, because a scan can wait on ``hout_tready`` while ``hin_tready`` is

@@ -44,7 +44,7 @@ Units
      - Two 256x256 banks, slot states, ``hin`` writes, scan reads
      - 2,500
    * - ``gbt_hist_port``
-     - ``hin`` and ``hout`` skid buffers at the east edge
+     - ``hin`` skid buffer and ``hout`` output register at the east edge
      - 2,500
    * - ``gbt_scanner``
      - Sibling subtraction, candidate order, prefix sums, exclusion, best
@@ -122,7 +122,9 @@ so no total depends on the parent's arrival. With the root flag every record
 matches.
 
 Five cycles after the last record the banks hold the built child and the scan
-may start. A normal node also waits until its parent slot is full. A node with
+may start. The first lane read is on the fifth edge after the last record is
+accepted (the sixth for a normal node whose parent is already full), and the
+last ``hout`` beat leaves about three cycles after 2 x ``LANES`` x 128. A normal node also waits until its parent slot is full. A node with
 a count of zero goes to the scan at once.
 
 Scan schedule
@@ -136,7 +138,10 @@ on consecutive cycles. A group of four features takes eight cycles a bin, so a
 node pair takes 2 x ``LANES`` x 128 cycles: 2,048 at eight lanes and 1,536 at
 six. A root node has no parent and no sibling, so its scan takes half as long.
 The read lane bins are written back to zero behind the scan, which leaves the
-lanes clear for the next node. ``hout_tready`` low stalls the scan. When the
+lanes clear for the next node. ``hout_tready`` low stalls the scan. The scan
+offers at most one ``hout`` beat every two cycles, so a single output register
+with a registered ready sustains the full rate, and ``hout_tready`` reaches
+only two flip-flops. When the
 gain pipeline has drained, the results are held for the ring and the core
 raises its acknowledge.
 
@@ -298,7 +303,7 @@ RTL freeze.
    * - North middle
      - Scanner and gain pipeline, above the parent banks
    * - East strip, about 36 um, full height
-     - ``hin`` and ``hout`` skid buffers beside their pins, with the rest of
+     - The ``hin`` skid buffer and ``hout`` register beside their pins, with the rest of
        the gain pipeline in its south part
    * - North edge
      - Ring station and synchronizers beside the ``ring_*`` pins
