@@ -3,8 +3,7 @@
 // smaller significand right, keeping a guard and a round bit and folding the
 // bits shifted out into a sticky bit. The second cycle adds, normalizes by at
 // most one place and rounds. Both operands are +0 or positive normal numbers,
-// and the sum must stay below 2^128. One operand of +0 passes the other through
-// unchanged, which also holds for an infinity or a NaN.
+// and the sum must stay below 2^128.
 module gbt_fp_add (
   input  logic        clk,
   input  logic [31:0] augend,
@@ -12,7 +11,8 @@ module gbt_fp_add (
   output logic [31:0] sum
 );
 
-  // order and align
+  // Order and align. A shift of 26 or more moves every bit of the smaller
+  // significand into the sticky bit.
   logic [23:0] augend_significand;
   logic [23:0] addend_significand;
   logic [8:0] difference;

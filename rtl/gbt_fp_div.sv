@@ -5,12 +5,15 @@
 // digit, so the loop from one digit to the next is a single multiplexer. Two
 // more stages assimilate the remainder, correct the quotient by one when the
 // remainder is negative, and round. Both operands are +0 or positive normal
-// numbers whose quotient is +0, a normal number, +inf (x/0) or NaN (0/0).
+// numbers whose quotient is +0 or a normal number, and x/0 and 0/0 are
+// flagged as +inf and NaN.
 module gbt_fp_div (
   input  logic        clk,
   input  logic [31:0] dividend,
   input  logic [31:0] divisor,
-  output logic [31:0] quotient
+  output logic [31:0] quotient,
+  output logic        nan,
+  output logic        infinite
 );
 
   // Quotient digits, enough for a 24-bit significand and its round bit
@@ -24,9 +27,6 @@ module gbt_fp_div (
   localparam int LATENCY = STAGES + 2;
 
   localparam int WIDTH = 27;
-
-  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
-  localparam logic [31:0] INFINITY = 32'h7F80_0000;
 
   // Digit of the following step, for one candidate subtrahend of this step.
   // Bits 25 to 21 of the three operands of the carry-save step are the top
@@ -203,14 +203,11 @@ module gbt_fp_div (
   assign rounded = truncated + {22'b0, round_bit};
   assign exponent = final_exponent_q - {7'b0, ~high};
 
+  // x/0 and 0/0 raise a flag and leave the quotient undefined
   always_ff @(posedge clk) begin
-    if (final_divisor_zero_q) begin
-      quotient <= final_dividend_zero_q ? QUIET_NAN : INFINITY;
-    end else if (final_dividend_zero_q) begin
-      quotient <= '0;
-    end else begin
-      quotient <= {1'b0, exponent, rounded};
-    end
+    nan <= final_divisor_zero_q & final_dividend_zero_q;
+    infinite <= final_divisor_zero_q & ~final_dividend_zero_q;
+    quotient <= final_dividend_zero_q ? 32'd0 : {1'b0, exponent, rounded};
   end
 
 endmodule

@@ -10,6 +10,7 @@ module gbt_fp_from_int #(
   output logic [31:0] result
 );
 
+  // leading zeros, merged in pairs of groups
   function automatic logic [4:0] leading_zeros(input logic [31:0] x);
     logic [15:0] any2;
     logic [15:0] count2;
@@ -63,7 +64,7 @@ module gbt_fp_from_int #(
   assign rounded = {1'b0, normal[30:8]} + {23'b0, round_up};
   assign exponent = normal[31] ? 8'd158 - {3'b0, zeros_q} + {7'b0, rounded[23]} : 8'd0;
 
-  // a carry out of the fraction leaves it zero, one octave up
+  // a carry out of the fraction leaves it zero and the exponent one higher
   always_ff @(posedge clk) begin
     result <= {1'b0, exponent, rounded[22:0]};
   end

@@ -95,49 +95,50 @@ module gbt_gain #(
   // quotients
   logic [31:0] left_quotient;
   logic [31:0] right_quotient;
+  logic left_nan;
+  logic right_nan;
+  logic left_infinite;
+  logic right_infinite;
 
   gbt_fp_div left_divide (
     .clk     (clk),
     .dividend(left_numerator),
     .divisor (left_denominator),
-    .quotient(left_quotient)
+    .quotient(left_quotient),
+    .nan     (left_nan),
+    .infinite(left_infinite)
   );
 
   gbt_fp_div right_divide (
     .clk     (clk),
     .dividend(right_numerator),
     .divisor (right_denominator),
-    .quotient(right_quotient)
+    .quotient(right_quotient),
+    .nan     (right_nan),
+    .infinite(right_infinite)
   );
 
-  // Special quotients bypass the adder as its augend with a zero addend,
-  // which it passes through exactly.
-  logic left_special;
-  logic right_special;
-  logic any_nan;
-  logic [31:0] augend;
-  logic [31:0] addend;
-
-  assign left_special = &left_quotient[30:23];
-  assign right_special = &right_quotient[30:23];
-  assign any_nan = (left_special & left_quotient[22]) | (right_special & right_quotient[22]);
-  assign augend = any_nan ? QUIET_NAN : ((left_special | right_special) ? INFINITY : left_quotient);
-  assign addend = (left_special | right_special) ? 32'd0 : right_quotient;
+  // Final sum. Quotients of x/0 and 0/0 go through the adder as they are, and
+  // the sum is replaced at the output, which leaves a two-input multiplexer
+  // after the flops on out_gain.
+  logic [31:0] sum;
+  logic [1:0] nan_q;
+  logic [1:0] special_q;
 
   gbt_fp_add gain_add (
     .clk   (clk),
-    .augend(augend),
-    .addend(addend),
-    .sum   (out_gain)
+    .augend(left_quotient),
+    .addend(right_quotient),
+    .sum   (sum)
   );
 
-  logic [1:0] nan_q;
-
   always_ff @(posedge clk) begin
-    nan_q <= {nan_q[0], any_nan};
+    nan_q <= {nan_q[0], left_nan | right_nan};
+    special_q <= {special_q[0], left_nan | right_nan | left_infinite | right_infinite};
   end
 
   assign out_nan = nan_q[1];
+  assign out_gain = special_q[1] ? (nan_q[1] ? QUIET_NAN : INFINITY) : sum;
 
   // valid and tag
   logic [LATENCY-1:0] valid_q;
