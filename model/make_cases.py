@@ -220,6 +220,9 @@ def core_reset(case):
     case.random_parent()        # in flight at the reset
     records = last_at(case.records(500, 0.5), 499)
     case.node(records, side=0, lam=0.75, parent=case.parent_of(records, extra=100))
+    # c3 root, abandoned by a reset during its scan
+    records = last_at(case.records(300, 0.5), 299)
+    case.node(records, side=1, root=True)
 
 
 def ring_reset(case):
@@ -331,9 +334,46 @@ def splits(case):
     records = last_at(case.records(200, 0.5), 199)
     case.node(records, side=0, lam=1.0, min_hessian=0xFFFFFFFF, parent=case.parent_of(records))
 
+    # a root with no records: every split is 0/lambda on both sides, so (0, 0)
+    # is reported with a gain of 0
+    index = case.node(m.Records.empty(), side=0, root=True, lam=1.0, min_hessian=0)
+    split = case.nodes[index][3].child_split
+    assert split.found and (split.feature, split.bin, split.gain) == (0, 0, 0)
+
+    # Every split of this root has GL = 2,098,039 and an empty right side, so
+    # the gain is the square of GL alone. Its product ends in 2^4 below the
+    # rounding point, so a lost partial product changes the last place.
+    grad = [32767] * 64 + [2098039 - 64 * 32767]
+    records = m.make_records(np.zeros((65, 8), int), grad, 0, 0)
+    index = case.node(records, side=0, root=True, lam=1.0, min_hessian=0)
+    assert case.nodes[index][3].child_split.gain == 0x54801BBA
+
+    # One record on bin 127: splits below it divide G^2 by lambda on the right,
+    # and bin 127 does the same on the left. This pair of significands takes
+    # the divider's digit selection close to its limits.
+    records = m.make_records(np.full((1, 8), 127), 4256, 0, 0)
+    index = case.node(records, side=0, root=True, lam_bits=0x3FFBDD29, min_hessian=0)
+    split = case.nodes[index][3].child_split
+    assert (split.feature, split.bin, split.gain) == (0, 0, 0x4B0C76FA)
+
+    # The same on bin 0, where every split divides on the left, with another
+    # pair of significands that passes near the digit selection limits
+    records = m.make_records(np.zeros((1, 8), int), 328, 0, 0)
+    index = case.node(records, side=0, root=True, lam_bits=0x3FFD8040, min_hessian=0)
+    split = case.nodes[index][3].child_split
+    assert (split.feature, split.bin, split.gain) == (0, 0, 0x47543249)
+
+    # right Hessian sums of 1 and 3 in the best splits of the child and the
+    # sibling, below any that the random cases reach
+    records = m.make_records([0, 1, 0, 1], [1000, -1000, -700, 900], [5, 1, 2, 3], [1, 1, 0, 0])
+    index = case.node(records, side=1, lam=1.0, min_hessian=1, parent=case.parent_of(records))
+    result = case.nodes[index][3]
+    assert (result.child_split.feature, result.child_split.bin) == (0, 0)
+    assert (result.sibling_split.feature, result.sibling_split.bin) == (0, 0)
+
 
 def prefetch(case):
-    for k in range(3):
+    for k in range(4):
         records = last_at(case.records(300, 0.5), 299)
         case.node(records, side=k % 2, lam=1.0, parent=case.parent_of(records, extra=k * 100))
 

@@ -126,3 +126,13 @@ def test_record_packing():
     assert (word >> 72) & 0xFFFF == 0xFFFF
     assert (word >> 88) & 1 == 1
     assert word >> 89 == (1 << 39) - 1
+
+
+def test_root_without_records():
+    # every split is 0/lambda on both sides: gain 0 at (0, 0), or NaN with lambda 0
+    result = m.run_node(m.Records.empty(), root_config(0), 8)
+    split = result.child_split
+    assert split.found and (split.feature, split.bin, split.gain) == (0, 0, 0)
+    assert not result.record_error and len(result.beats) == 256
+    result = m.run_node(m.Records.empty(), root_config(0, lam=0.0), 8)
+    assert not result.child_split.found

@@ -26,3 +26,9 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 
 [power]
 workload = "test=workload"
+
+# coverage
+[[coverage.exclude]]
+module = "gbt_sequencer"
+text = ["default: begin"]
+reason = "the state register leaves reset in CLEAR and is only ever assigned one of the seven named states, so the eighth code never occurs"

@@ -467,9 +467,8 @@ module dardanelle_gbt_tb;
         if (!reset_pending)
           sample_hout();
       end
-      // The first edge after rst_n falls may still take a transfer, since
-      // every port register is reset synchronously. The node is abandoned
-      // after that edge.
+      // Every handshake output falls with rst_n, so the quiet check above
+      // already covers this cycle, and a beat that waited on hout is gone.
       if (reset_pending) begin
         reset_pending = 1'b0;
         open_node = -1;
@@ -522,6 +521,14 @@ module dardanelle_gbt_tb;
     end
     return item;
   endfunction
+
+  // ring_out_valid falls as soon as ring_rst_n does
+  initial forever begin
+    @(negedge ring_rst_n);
+    #0.5;
+    if (ring_check_on && ring_out_valid)
+      fail("ring_out_valid still high after ring_rst_n fell");
+  end
 
   // open the record window at the edge that samples an expected start
   initial forever begin
@@ -867,7 +874,7 @@ module dardanelle_gbt_tb;
   task automatic core_reset_pulse(input int ring_cycles);
     @(posedge clk);
     core_rst_level = 1'b0;
-    quiet_from = cycle + 2;
+    quiet_from = cycle + 1;
     quiet_until = cycle + 1000000;
     repeat (ring_cycles) @(posedge ring_clk);
     #1.0;
@@ -1060,6 +1067,24 @@ module dardanelle_gbt_tb;
     flush_records();
     send_parent(node_parent[2]);
     run_node(2);
+
+    // c3 root, reset while a beat waits for hout_tready
+    configure(3);
+    offer_records(3);
+    start_node(3);
+    wait_beats(3, 8);
+    hout_ready_pct = 0;
+    while (!hout_tvalid)
+      @(negedge clk);
+    core_reset_pulse(3);
+    core_release();
+    expect_core_reset = 1'b1;
+    hout_ready_pct = 100;
+    wait_ready();
+    read_expect(ADDR_STATUS, STATUS_READY | STATUS_CORE_RESET);
+    ring_write(ADDR_STATUS, STATUS_CORE_RESET, 1'b1);
+    expect_core_reset = 1'b0;
+    read_expect(ADDR_STATUS, STATUS_READY);
   endtask
 
   task automatic test_ring_reset();
@@ -1074,9 +1099,13 @@ module dardanelle_gbt_tb;
     start_node(0);
     wait_records(0, 500);
 
-    // ring reset in mid-stream
+    // ring reset in mid-stream, while a response leaves on ring_out
+    ring_settle();
+    tags[0] = ring_push(KIND_READ, ADDR_STATUS, 32'd0);
     ring_settle();
     ring_rst_level = 1'b0;
+    expect_response(tags[0], KIND_ACCEPTED, STATUS_READY | STATUS_BUSY,
+                    "STATUS in the ring cycle before a ring reset");
     repeat (4) @(posedge ring_clk);
     #1.0;
     ring_rst_level = 1'b1;
@@ -1279,9 +1308,11 @@ module dardanelle_gbt_tb;
       offer_records(n);
       start_node(n);
       if (n + 1 < nodes) begin
-        // next parent at full rate while this scan reads the other slot of
-        // the same banks, from the first beat or from late in group 0
-        wait_beats(n, n == 0 ? 1 : 220);
+        // next parent while this scan reads the other slot of the same banks,
+        // at full rate from the first beat or from late in group 0, and then
+        // with gaps, so that a scan read also meets a beat with none behind it
+        wait_beats(n, n == 1 ? 220 : 1);
+        hin_gap_pct = n == 2 ? 40 : 0;
         send_parent(node_parent[n + 1]);
         wait_parent(node_parent[n + 1]);
         if (hout_queue.size() == 0 || hout_queue[0] != n)

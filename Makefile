@@ -1,0 +1,34 @@
+# Dardanelle-GBT: bench, unit benches, flow stages, sign-off and hand-off views.
+# Everything builds under build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+export TMPDIR := /tmp
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/dardanelle_gbt.toml
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dardanelle_gbt.sv)
+
+.PHONY: all cases model-test unit bench ci-function early check-floorplan signoff
+
+all: ci-function
+
+# reference model and bench cases
+cases:
+	$(PYTHON) model/make_cases.py --lanes $(LANES) --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# bench on the RTL, with the design's own sign-off checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+
+# arithmetic unit benches
+unit: unit-gain unit-div
+
+include tb/unit/unit.mk
+include flow/flow.mk
