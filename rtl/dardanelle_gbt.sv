@@ -1,6 +1,6 @@
 // Dardanelle-GBT: histogram-based boosted-tree training engine
 module dardanelle_gbt #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
