@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dardanelle_gbt.toml
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dardanelle_gbt.sv)
 
-.PHONY: all cases model-test unit bench ci-function early check-floorplan signoff
+.PHONY: all cases model-test unit bench ci-function early signoff
 
 all: ci-function
 
@@ -29,6 +29,11 @@ ci-function:
 
 # arithmetic unit benches
 unit: unit-gain unit-div
+
+# constraints and taps on the placed database
+EARLY_DB ?= build/flow/results/asap7/dardanelle_gbt/base/3_place.odb
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/early -j 8
 
 include tb/unit/unit.mk
 include flow/flow.mk

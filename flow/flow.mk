@@ -1,0 +1,126 @@
+# Flow stages of dardanelle_gbt, included by the top-level Makefile.
+#
+# OpenROAD-flow-scripts judges rebuilds by file dates, which mean nothing in a fresh
+# checkout. Each stage here keeps a stamp with a sha256 of its inputs' content (the
+# previous stage's stamp, its files and the make variables) and calls the flow's
+# unconditional do- targets only when that sum has changed.
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS with '=', so it must come on the command line. DFFHQx4
+# has no scan twin; SDF* stays barred in synthesis only, so that repair can size scan flops.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4_ASAP7*
+FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7*
+
+FLOW_RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dardanelle_gbt/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dardanelle_gbt/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# FLOW_EXTRA_VARS passes further settings to the flow for one run, and counts in the stamps.
+ORFS_VARS = DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk PROJECT_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(FLOW_RTL)" $(FLOW_EXTRA_VARS)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+ORFS = cd $(FLOW_ROOT) && $(ORFS_MAKE)
+
+# inputs of each stage besides the previous stamp
+SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/constraints/*) $(FLOW_ROOT)/flow/config.mk
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_stitch.tcl detail_place_post.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl)
+ROUTE_INPUTS =
+FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
+
+# $(call flow_stage,name,previous,files,do-targets,result): run the targets when the sum
+# of the previous stamp, the files, the variables and the tools' versions differs from the
+# stamp, or the result is missing. The stamp is removed first, so a failed stage is redone
+# next time.
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@for input in $(if $(2),$(FLOW_STAMPS)/$(2)) $(3); do \
+	  test -f $$input || { echo "$(1): missing input $$input"; exit 1; }; \
+	done; \
+	tools=$$(yosys -V && openroad -version) || { echo "$(1): yosys or openroad missing"; exit 1; }; \
+	sum=$$({ echo '$(ORFS_VARS) $(SYNTH_DONT_USE) $(FLOW_DONT_USE)' "$$tools"; \
+	  cat $(if $(2),$(FLOW_STAMPS)/$(2)) $(3) /dev/null; } | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$sum" ] \
+	   && [ -f $(FLOW_RESULTS)/$(5) ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(ORFS) $(4) && \
+	  echo $$sum > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final flow-ci flow-check flow-cells flow-image
+
+synth:
+	@test -n "$(FLOW_RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),"DONT_USE_CELLS=$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-floorplan,2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-place,3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,place,$(CTS_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-cts,4_cts.odb)
+
+route: cts
+	$(call flow_stage,route,cts,$(ROUTE_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-route,5_route.odb)
+
+final: route
+	$(call flow_stage,final,route,$(FINAL_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-finish do-gds,6_final.gds)
+
+# CI: the flow through placement, then the checks. flow-check alone judges the databases
+# named by CHECK_DB and CHECK_FLOORPLAN_DB, by default this variant's.
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_RUN = cd $(FLOW_ROOT) && CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB)
+
+flow-ci: place
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-check
+
+flow-check:
+	@test -f $(CHECK_DB) && test -f $(CHECK_FLOORPLAN_DB) || { echo "flow-check: no database"; exit 1; }
+	@status=0; \
+	for mode in flow func shift; do \
+	  $(CHECK_RUN) CHECK_MODE=$$mode $(ORFS_MAKE) "DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    > /dev/null || { echo "flow-check: constraints in $$mode fail, see $(FLOW_LOGS)/check_$$mode.log"; status=1; }; \
+	done; \
+	$(CHECK_RUN) $(ORFS_MAKE) "DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  > /dev/null || status=1; \
+	grep -E "^(pass|FAIL|note)" $(FLOW_LOGS)/check_floorplan.log; \
+	if grep -E "\[(WARNING|ERROR) STA-0[0-9]+\]" $(FLOW_LOGS)/[1-3]_*.log; then \
+	  echo "flow-check: the flow's logs show constraint warnings"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "flow-check: FAIL"; exit 1; fi; \
+	echo "flow-check: PASS"
+
+# Cells by unit in a stage's database (COUNT_STAGE, default the synthesized netlist).
+COUNT_STAGE ?= 1_synth
+COUNT_SPLIT ?= scanner/gain scanner/gain/left_divide scanner/gain/right_divide
+flow-cells:
+	@cd $(FLOW_ROOT) && COUNT_DB=$(FLOW_RESULTS)/$(COUNT_STAGE).odb COUNT_SPLIT="$(COUNT_SPLIT)" openroad -exit -no_splash -no_init \
+	  scripts/count_cells.tcl 2>&1 | sed -n '/^\.\. list-table/,$$p'
+
+# Placement picture for runs/, cells coloured by unit.
+IMAGE_STAGE ?= 3_place
+IMAGE_FILE ?= $(FLOW_REPORTS)/$(IMAGE_STAGE).png
+IMAGE_UNITS ?= lanes* ingress/* parent_store/* hist_port/* scanner/gain/* scanner/* ring/* sequencer/*
+flow-image:
+	@cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb \
+	  IMAGE_FILE=$(IMAGE_FILE) IMAGE_UNITS="$(IMAGE_UNITS)" openroad -gui -no_splash -no_init \
+	  flow/placement_image.tcl > $(FLOW_LOGS)/image.log 2>&1 && echo "$(IMAGE_FILE)"

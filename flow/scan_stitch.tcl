@@ -1,0 +1,261 @@
+# Scan chains stitched by location after global placement: chains 0 to 7 share the clk
+# flops and chain 8 takes the ring_clk flops. A flop whose output feeds only the next
+# flop's D (a synchronizer's first stage, say) keeps that flop as its chain successor, so
+# no chain ends on it and its output reaches no other flop. Each SDFH inverts from SI to
+# QN as from D to QN, so the chains invert at every stage.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 921 "Cannot create net $name."
+  }
+  return $net
+}
+
+proc output_net {flop} {
+  set pin [$flop findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "[$flop getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Removes the buffers and tie cells that only drove a net that lost its last load.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers $pin
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      return
+    }
+    set cell [[lindex $drivers 0] getInst]
+    if {![regexp {^(BUF|TIEHI|TIELO)} [[$cell getMaster] getName]]} {
+      return
+    }
+    set input NULL
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        set input [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# scan flops by clock
+set domains [dict create]
+set clocked 0
+foreach clock {clk ring_clk} {
+  dict set domains $clock {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend domains $clock $inst
+      incr clocked
+    }
+  }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+if {$clocked != $flops} {
+  utl::error FLW 922 "Of $flops scan flops, $clocked are clocked by exactly one of clk and ring_clk."
+}
+
+# Segments: a flop whose output reaches exactly one D pin, through single-load buffers or
+# inverters at most, is followed by that flop.
+proc successor {flop members} {
+  set net [[$flop findITerm QN] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend sinks $pin
+      }
+    }
+    if {[llength $sinks] != 1} {
+      return NULL
+    }
+    set sink [lindex $sinks 0]
+    set next [$sink getInst]
+    if {[regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+      set net NULL
+      foreach pin [$next getITerms] {
+        if {[$pin isOutputSignal]} {
+          set net [$pin getNet]
+        }
+      }
+      continue
+    }
+    if {[[$sink getMTerm] getName] eq "D" && [dict exists $members $next]} {
+      return $next
+    }
+    return NULL
+  }
+  return NULL
+}
+
+proc segments {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict set members $flop 1
+  }
+  set next [dict create]
+  set has_predecessor [dict create]
+  foreach flop $flops {
+    set following [successor $flop $members]
+    if {$following ne "NULL" && $following ne $flop} {
+      dict set next $flop $following
+      dict set has_predecessor $following 1
+    }
+  }
+  set placed [dict create]
+  set result {}
+  # heads first, then whatever is left on a loop of single-load flops
+  foreach pass {heads rest} {
+    foreach flop $flops {
+      if {[dict exists $placed $flop]} {
+        continue
+      }
+      if {$pass eq "heads" && [dict exists $has_predecessor $flop]} {
+        continue
+      }
+      set segment {}
+      while {$flop ne "" && ![dict exists $placed $flop]} {
+        lappend segment $flop
+        dict set placed $flop 1
+        set flop [expr {[dict exists $next $flop] ? [dict get $next $flop] : ""}]
+      }
+      lappend result $segment
+    }
+  }
+  return $result
+}
+
+# Orders segments along a serpentine over bands of the core, by each segment's first flop.
+proc serpentine {segments band} {
+  set keyed {}
+  foreach segment $segments {
+    lassign [[lindex $segment 0] getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $segment]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# The clock gate or port behind a flop's clock pin, past buffers and inverters.
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+    }
+    set net NULL
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Orders segments branch by branch of the clock tree: the tree builder balances the
+# branches behind different clock gates only coarsely, and a chain that hops between
+# them at every flop needs a hold buffer at almost every scan input. The branches follow
+# each other along the serpentine by their centres, and each branch is one serpentine.
+proc by_branch {segments band} {
+  set branches [dict create]
+  foreach segment $segments {
+    dict lappend branches [clock_branch [lindex $segment 0]] $segment
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set x 0
+    set y 0
+    foreach segment $members {
+      lassign [[lindex $segment 0] getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set row [expr {$y / [llength $members] / $band}]
+    set along [expr {$x / [llength $members]}]
+    lappend keyed [list $row [expr {$row % 2 ? -$along : $along}] [serpentine $members $band]]
+  }
+  return [concat {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]]
+}
+
+# Splits the ordered segments into chains of about equal length.
+proc split_chains {segments count} {
+  set total 0
+  foreach segment $segments {
+    incr total [llength $segment]
+  }
+  set chains {}
+  set chain {}
+  set done 0
+  foreach segment $segments {
+    set chain [concat $chain $segment]
+    incr done [llength $segment]
+    if {[llength $chains] < $count - 1 && $done >= $total * ([llength $chains] + 1) / $count} {
+      lappend chains $chain
+      set chain {}
+    }
+  }
+  lappend chains $chain
+  return $chains
+}
+
+proc stitch {chain index} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop]
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  remove_dead_drivers $old
+  $scan_out connect $net
+  utl::info FLW 923 "Scan chain $index: [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]."
+}
+
+set band [expr {10 * $dbu}]
+set core_chains [split_chains [by_branch [segments [dict get $domains clk]] $band] 8]
+foreach chain $core_chains index {0 1 2 3 4 5 6 7} {
+  stitch $chain $index
+}
+stitch [concat {*}[by_branch [segments [dict get $domains ring_clk]] $band]] 8
