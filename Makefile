@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dardanelle_gbt.toml
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dardanelle_gbt.sv)
 
-.PHONY: all cases model-test unit bench ci-function early signoff
+.PHONY: all cases model-test unit bench ci-function early power-sources signoff
 
 all: ci-function
 
@@ -34,6 +34,12 @@ unit: unit-gain unit-div
 EARLY_DB ?= build/flow/results/asap7/dardanelle_gbt/base/3_place.odb
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/early -j 8
+
+# IR-drop feed points from the floorplan's grid (signoff/power_sources.toml)
+BUMP_PITCH_UM ?= 50
+power-sources:
+	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/base/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
+	  openroad -exit -no_splash -no_init scripts/power_sources.tcl
 
 include tb/unit/unit.mk
 include flow/flow.mk

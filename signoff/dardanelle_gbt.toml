@@ -1,4 +1,4 @@
-include = "signoff/dardanelle_gbt.limits.toml"
+include = ["signoff/dardanelle_gbt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The flow variant and the stage whose database is judged; -D stage=3_place serves the
