@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dardanelle_gbt.toml
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dardanelle_gbt.sv)
 
-.PHONY: all cases model-test unit bench ci-function early power-sources signoff
+.PHONY: all cases model-test unit bench ci-function early power-sources signoff own-checks
 
 all: ci-function
 
@@ -40,6 +40,22 @@ BUMP_PITCH_UM ?= 50
 power-sources:
 	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/base/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
 	  openroad -exit -no_splash -no_init scripts/power_sources.tcl
+
+# Whole sign-off: every stage, the command in both modes at SS and FF, and the
+# project's own checks (scan shift, four-state reset, port-register clocks).
+FINAL_DB := build/flow/results/asap7/dardanelle_gbt/base/6_final.odb
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dardanelle_gbt -j 8 || true
+	$(MAKE) own-checks
+
+own-checks:
+	status=0; \
+	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
+	$(MAKE) port-clocks DB=$(FINAL_DB) || status=1; \
+	NETLIST_DB=$(FINAL_DB) NETLIST_FILE=build/xcheck-final/final.v openroad -exit -no_splash -no_init \
+	  scripts/write_netlist.tcl > /dev/null || status=1; \
+	scripts/xcheck.sh build/xcheck-final/final.v build/xcheck-final || status=1; \
+	exit $$status
 
 include tb/unit/unit.mk
 include flow/flow.mk

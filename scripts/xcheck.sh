@@ -24,7 +24,7 @@ cells+=("$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 if [ "$source_kind" = rtl ]; then
   design=(rtl/*.sv)
 else
-  design=("$source_kind")
+  design=("$source_kind" tests/xcheck/physical_cells.v)
 fi
 
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
