@@ -42,18 +42,6 @@ module gbt_fp_div (
     return {~estimate[4], estimate[4] & ~half_below};
   endfunction
 
-  // stage registers
-  logic [WIDTH-1:0] sum_q [STAGES];
-  logic [WIDTH-1:0] carry_q [STAGES];
-  logic plus_q [STAGES];
-  logic minus_q [STAGES];
-  logic [DIGITS-1:0] plus_digits_q [STAGES];
-  logic [DIGITS-1:0] minus_digits_q [STAGES];
-  logic [22:0] fraction_q [STAGES];
-  logic [7:0] exponent_q [STAGES];
-  logic dividend_zero_q [STAGES];
-  logic divisor_zero_q [STAGES];
-
   // operands
   logic dividend_zero;
   logic divisor_zero;
@@ -75,6 +63,18 @@ module gbt_fp_div (
     logic [22:0] fraction;
     logic [WIDTH-1:0] multiple;
 
+    // stage registers, declared per stage so that synthesis keeps their names
+    logic [WIDTH-1:0] sum_q;
+    logic [WIDTH-1:0] carry_q;
+    logic plus_q;
+    logic minus_q;
+    logic [DIGITS-1:0] plus_digits_q;
+    logic [DIGITS-1:0] minus_digits_q;
+    logic [22:0] fraction_q;
+    logic [7:0] exponent_q;
+    logic dividend_zero_q;
+    logic divisor_zero_q;
+
     if (k == 0) begin : entry
       assign sum_in = {4'b0001, dividend[22:0]};
       assign carry_in = '0;
@@ -84,13 +84,13 @@ module gbt_fp_div (
       assign minus_digits_in = '0;
       assign fraction = divisor[22:0];
     end else begin : chain
-      assign sum_in = sum_q[k-1];
-      assign carry_in = carry_q[k-1];
-      assign plus_in = plus_q[k-1];
-      assign minus_in = minus_q[k-1];
-      assign plus_digits_in = plus_digits_q[k-1];
-      assign minus_digits_in = minus_digits_q[k-1];
-      assign fraction = fraction_q[k-1];
+      assign sum_in = stage[k-1].sum_q;
+      assign carry_in = stage[k-1].carry_q;
+      assign plus_in = stage[k-1].plus_q;
+      assign minus_in = stage[k-1].minus_q;
+      assign plus_digits_in = stage[k-1].plus_digits_q;
+      assign minus_digits_in = stage[k-1].minus_digits_q;
+      assign fraction = stage[k-1].fraction_q;
     end
 
     assign multiple = {4'b0001, fraction};
@@ -139,25 +139,25 @@ module gbt_fp_div (
     end
 
     always_ff @(posedge clk) begin
-      sum_q[k] <= {step[COUNT-1].partial_sum, 1'b0};
-      carry_q[k] <= {step[COUNT-1].partial_carry, 1'b0};
-      {plus_q[k], minus_q[k]} <= step[COUNT-1].digit;
-      plus_digits_q[k] <= {step[COUNT-1].plus_digits[DIGITS-2:0], step[COUNT-1].plus};
-      minus_digits_q[k] <= {step[COUNT-1].minus_digits[DIGITS-2:0], step[COUNT-1].minus};
-      fraction_q[k] <= fraction;
+      sum_q <= {step[COUNT-1].partial_sum, 1'b0};
+      carry_q <= {step[COUNT-1].partial_carry, 1'b0};
+      {plus_q, minus_q} <= step[COUNT-1].digit;
+      plus_digits_q <= {step[COUNT-1].plus_digits[DIGITS-2:0], step[COUNT-1].plus};
+      minus_digits_q <= {step[COUNT-1].minus_digits[DIGITS-2:0], step[COUNT-1].minus};
+      fraction_q <= fraction;
     end
 
     if (k == 0) begin : entry_flags
       always_ff @(posedge clk) begin
-        exponent_q[k] <= 8'(dividend[30:23] - divisor[30:23] + 8'd127);
-        dividend_zero_q[k] <= dividend_zero;
-        divisor_zero_q[k] <= divisor_zero;
+        exponent_q <= 8'(dividend[30:23] - divisor[30:23] + 8'd127);
+        dividend_zero_q <= dividend_zero;
+        divisor_zero_q <= divisor_zero;
       end
     end else begin : chain_flags
       always_ff @(posedge clk) begin
-        exponent_q[k] <= exponent_q[k-1];
-        dividend_zero_q[k] <= dividend_zero_q[k-1];
-        divisor_zero_q[k] <= divisor_zero_q[k-1];
+        exponent_q <= stage[k-1].exponent_q;
+        dividend_zero_q <= stage[k-1].dividend_zero_q;
+        divisor_zero_q <= stage[k-1].divisor_zero_q;
       end
     end
   end
@@ -166,7 +166,7 @@ module gbt_fp_div (
   // one, to keep the remainder sign out of the quotient adder.
   logic [WIDTH-1:0] remainder;
 
-  assign remainder = sum_q[STAGES-1] + carry_q[STAGES-1];
+  assign remainder = stage[STAGES-1].sum_q + stage[STAGES-1].carry_q;
 
   logic [DIGITS-1:0] quotient_q;
   logic [DIGITS-1:0] quotient_below_q;
@@ -176,12 +176,12 @@ module gbt_fp_div (
   logic final_divisor_zero_q;
 
   always_ff @(posedge clk) begin
-    quotient_q <= plus_digits_q[STAGES-1] - minus_digits_q[STAGES-1];
-    quotient_below_q <= plus_digits_q[STAGES-1] + ~minus_digits_q[STAGES-1];
+    quotient_q <= stage[STAGES-1].plus_digits_q - stage[STAGES-1].minus_digits_q;
+    quotient_below_q <= stage[STAGES-1].plus_digits_q + ~stage[STAGES-1].minus_digits_q;
     negative_q <= remainder[WIDTH-1];
-    final_exponent_q <= exponent_q[STAGES-1];
-    final_dividend_zero_q <= dividend_zero_q[STAGES-1];
-    final_divisor_zero_q <= divisor_zero_q[STAGES-1];
+    final_exponent_q <= stage[STAGES-1].exponent_q;
+    final_dividend_zero_q <= stage[STAGES-1].dividend_zero_q;
+    final_divisor_zero_q <= stage[STAGES-1].divisor_zero_q;
   end
 
   // Normalize and round. The corrected quotient is floor(2^(DIGITS-1) * a/b)
