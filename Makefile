@@ -57,5 +57,6 @@ own-checks:
 	scripts/xcheck.sh build/xcheck-final/final.v build/xcheck-final || status=1; \
 	exit $$status
 
+include scripts/checks.mk
 include tb/unit/unit.mk
 include flow/flow.mk
