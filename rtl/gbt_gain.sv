@@ -142,7 +142,6 @@ module gbt_gain #(
 
   // valid and tag
   logic [LATENCY-1:0] valid_q;
-  logic [TAG_WIDTH-1:0] tag_q [LATENCY];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -152,14 +151,22 @@ module gbt_gain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_q[0] <= in_tag;
-    for (int i = 1; i < LATENCY; i++) begin
-      tag_q[i] <= tag_q[i-1];
+  // one register a stage, so that synthesis keeps the names
+  for (genvar i = 0; i < LATENCY; i++) begin : tag_stage
+    logic [TAG_WIDTH-1:0] tag_q;
+
+    if (i == 0) begin : first
+      always_ff @(posedge clk) begin
+        tag_q <= in_tag;
+      end
+    end else begin : next
+      always_ff @(posedge clk) begin
+        tag_q <= tag_stage[i-1].tag_q;
+      end
     end
   end
 
   assign out_valid = valid_q[LATENCY-1];
-  assign out_tag = tag_q[LATENCY-1];
+  assign out_tag = tag_stage[LATENCY-1].tag_q;
 
 endmodule
