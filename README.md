@@ -13,7 +13,29 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with ten SRAM macros: one
 
 ## Targets and results
 
-STATUS_TABLE
+The block is not signed off. The first full pass (routing, GDS and a whole
+sign-off run) is in progress; until it lands, the figures below come from the
+bench, the logic checks and the placed database.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | WNS +87.3 ps, TNS 0 after placement (ideal clocks) | runs/place_first.rst, `rtl_lanes6`, 467c4e5 |
+| Records per cycle | 1, no stall | `record_stalls` 0 | bench `workload`, b15f925 and 5b362c3 |
+| Node-pair scan | 2 x 6 x 128 = 1,536 cycles | 1,543 from the last record to the last beat | bench `workload`, 5b362c3 |
+| Back-to-back same-bin records | bit-exact at one per cycle | 5,880 records bit-exact against the model | bench `same_bin`, 5b362c3 |
+| Cells | about 50,000 (`LANES` 6 to 8) | 53,917 after synthesis at `LANES` = 6 | runs/logic_checks.rst |
+| SLVT share | at most 35% | 23.7% of 53,228 cells after placement | runs/place_first.rst |
+| Outline | 1.4:1, 54% at the start | 200.66 x 143.91 um die, 54.0% at the floorplan | runs/place_first.rst |
+| Coverage | 90% lines and branches | 99.7% and 99.3% | runs/bench_mutants.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 18/20 | runs/bench_mutants.rst |
+| Logic checks | pass | size, structure, crossings, equivalence, gate simulation and RTL pass | runs/logic_checks.rst |
+| Scan | full scan, 9 chains | 8,815 flops on chains of 1,056 to 1,059 (clk) and 358 (`ring_clk`), all shift | scripts/scan_shift.sh on `4_1_cts` |
+| Hold at FF, IR drop 3%, DRC, LVS, power | sign-off | not run on a routed database yet | |
+
+Closed: the specification, interface and review documents, the RTL and its
+bench (all runs pass, coverage and mutants above the bars), the constraints of
+both modes, and the flow through placement with its floorplan, grid and scan.
+Open: routing and the whole sign-off run, RTL freeze, and the hand-off views.
 
 ## Documents
 
