@@ -61,9 +61,8 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-# ps; the SRAM inputs need hold buffers at every corner, and a block's hold reads a few ps
-# worse in the chip's flat timing than alone
-export HOLD_SLACK_MARGIN = 20
+# ps; a block's hold reads a few ps worse in the chip's flat timing than alone
+export HOLD_SLACK_MARGIN = 10
 
 # routing: signals on M2 to M7, M8 and M9 carry the grid alone
 export MIN_ROUTING_LAYER = M2

@@ -1,8 +1,9 @@
 # After the clock tree: SRAM clock pins onto the register tree, port budgets against the
 # built tree, and timing repair
 
-# Each SRAM clock pin joins the leaf of its own clock's tree whose driver is nearest. A
-# leaf is a net of the tree that clocks flops; the walk stays out of the gated branches.
+# Each SRAM clock pin joins the leaf of its own clock's tree whose driver is nearest the
+# pin. A leaf is a net of the tree that clocks scan flops; the walk goes through the
+# tree's buffers, delay buffers and inverters, and stays out of the gated branches.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -15,13 +16,13 @@ proc tree_leaves {root} {
         continue
       }
       set cell [$pin getInst]
-      if {[string match clkbuf* [$cell getName]] || [string match clkload* [$cell getName]]} {
+      if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
         foreach out [$cell getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
           }
         }
-      } elseif {[regexp {^(SDF|DFF)} [[$cell getMaster] getName]]} {
+      } elseif {[string match SDF* [[$cell getMaster] getName]]} {
         set drives_register 1
       }
     }
@@ -36,7 +37,7 @@ set block [ord::get_db_block]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] x y
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
   set best NULL
   set best_distance {}
   foreach leaf [tree_leaves [$block findNet $net_name]] {
@@ -63,6 +64,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Every SRAM input needs about 50 ps of hold at every corner. The platform's bar on *xp*
+# cells also bars the kit's delay cells (HB*), which do that with a quarter of the buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,11 +3,12 @@ First placement of the RTL
 
 The committed RTL went through synthesis, floorplan and placement with
 ``make -f flow/flow.mk flow-ci`` on 8 threads, first at ``LANES`` = 8 and again after the
-lane count was set to 6. The six-lane run took 12 min 48 s: synthesis 2 min 30 s,
+lane count was set to 6 (commit 5b362c3). The six-lane run took 12 min 48 s: synthesis 2 min 30 s,
 floorplan 1 min 10 s, placement 6 min 50 s (global placement alone 4 min 33 s) and the
 checks 2 min 20 s. Timing is the flow's own variant of the functional SDC (scan_en free),
 at the slow corner with placement parasitics, ideal clocks, 28 ps setup uncertainty and the
-5% and 10% derates. The placed picture is ``placement.png``.
+5% and 10% derates. The placed picture, ``placement.png``, is drawn by
+``flow/placement_image.tcl`` (``make -f flow/flow.mk flow-image IMAGE_FILE=runs/placement.png``).
 
 Outline
 -------
@@ -163,6 +164,29 @@ chains hold all 8,815 scan flops within their clocks. The seven flops of the thr
 synchronizers have an asynchronous clear (``DFFASRHQNx1``), for which the kit has no scan
 flop; the check lists them and the chains leave them out. ``signoff run --early`` on the
 placed database passes lock, placement, sdc, constrained and exceptions.
+
+Later runs
+----------
+
+Two later RTL commits renamed pipeline registers in the divider and the gain pipeline
+(349a9df, da430a9), and the chains are now stitched branch by branch of the clock tree
+(see ``cts_trial.rst``). The last ``flow-ci`` (RTL da430a9) passed in 11 min 50 s with
+setup WNS +34.6 ps, TNS 0 and hold -7.0 ps at placement. Its worst path runs from the root
+flag through the scanner's read issue and the parent store's bank select to bank 1::
+
+  Startpoint: sequencer/root$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: parent_store/banks[1].ram/macro (ce_in)
+     90.7   90.7 ^ sequencer/root$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    111.8  266.0 ^ scanner/_10329_/Y (INVx1_ASAP7_75t_R), fanout 8, slew 194 ps
+     ...
+    101.6  661.0 ^ parent_store/_1098_/Y (NAND2x1_ASAP7_75t_R), fanout 11
+     87.7  821.9 ^ parent_store/_1203_/Y (AO21x1_ASAP7_75t_R)
+                 824.9   data arrival time
+                 859.5   data required time (937.5 - 28.0 uncertainty - 50.0 macro setup)
+                  34.6   slack (MET)
+
+Two weak drivers with large fanout take a quarter of it, which repair after the tree can
+size; the RTL needs no change for it.
 
 Not yet checked: hold with a built tree, global routing overflow, and the scan chains by
 simulation.

@@ -1,14 +1,14 @@
 Cells by unit after synthesis
 =============================
 
-The committed RTL at ``LANES`` = 6 synthesizes to 53,917 cells and 7,144 um2 of cell area,
-with the eight macros (7,271 um2 by their LEF outlines) on top. The count is taken from the
-flow's synthesized database (``1_synth.odb``) by ``scripts/count_cells.tcl`` (``make -f
-flow/flow.mk flow-cells``), which sorts each cell under the first level of the hierarchy,
-with the gain pipeline and its two dividers split out of the scanner. Synthesis is
-hierarchical (``SYNTH_HIERARCHICAL`` = 1, ``SYNTH_MINIMUM_KEEP_SIZE`` = 0), so every cell
-keeps its unit's name. Scan flops, tap cells, clock buffers and hold buffers are not in
-this count.
+The committed RTL at ``LANES`` = 6 (commit 5b362c3) synthesizes to 53,917 cells and
+7,144 um2 of cell area, with the eight macros (7,271 um2 by their LEF outlines) on top.
+The count is taken from the flow's synthesized database (``1_synth.odb``) by
+``scripts/count_cells.tcl`` (``make -f flow/flow.mk flow-cells``), which sorts each cell
+under the first level of the hierarchy, with the gain pipeline and its two dividers split
+out of the scanner. Synthesis is hierarchical (``SYNTH_HIERARCHICAL`` = 1,
+``SYNTH_MINIMUM_KEEP_SIZE`` = 0), so every cell keeps its unit's name. Scan flops, tap
+cells, clock buffers and hold buffers are not in this count.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ this count.
      - Flops
      - Buffers and inverters
      - Cell area (um2)
-     - Plan (cells)
+     - Estimate (cells)
    * - ``ingress``
      - 1,659
      - 227
@@ -99,13 +99,17 @@ this count.
      - 7,144.0
      -
 
-The gain pipeline with its dividers (26,885 cells) is within 4% of the plan, and a lane
-(1,259) within 4%. The scanner is more than twice its estimate, and with 1,879 flops it
-holds a fifth of all the registers. Seven flops (two in each reset synchronizer and three
-in the port reset synchronizer) have an asynchronous clear, ``DFFASRHQNx1``, which has no
-scan twin in the kit.
+The estimates are those of the specification (Units). The gain pipeline with its
+dividers (26,885 cells) is within 4% of its estimate, and a lane (1,259) within 4%. The
+scanner is more than twice its estimate, and with 1,879 flops it holds a fifth of all the
+registers. Seven flops (two in each reset synchronizer and three in the port reset
+synchronizer) have an asynchronous clear, ``DFFASRHQNx1``, which has no scan twin in the
+kit.
 
 At eight lanes the same RTL gave 56,626 cells and 9,289 flops. The two lanes removed took
 2,518 cells of lane logic and 191 elsewhere; the scanner and the gain pipeline, about
 38,000 cells, do not scale with the lane count, so six lanes still come to 53,917 before
 scan, clock and hold buffers.
+
+After two later commits that only renamed pipeline registers (da430a9), synthesis gives
+53,786 cells and 7,135 um2.

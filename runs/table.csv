@@ -4,3 +4,7 @@ stub_halos,placement,,,,0.099,,,,"throwaway top; halos, caps removed after globa
 rtl_lanes8_snapshot,placement,21.2,0,-6.3,0.099,,8185.3,53.7,"RTL as first written, eight lanes; first outline derived from its synthesis"
 rtl_lanes8,placement,66.3,0,-6.1,0.099,,8116.6,53.7,"committed RTL, eight lanes; see place_first.rst"
 rtl_lanes6,placement,87.3,0,-8.1,0.099,,7718.1,54.0,"committed RTL, six lanes, outline derived again; see place_first.rst"
+rtl_lanes6_349a9df,placement,70.7,0,-5.6,0.099,,7732.2,54.0,"divider registers renamed in the RTL; chains stitched branch by branch"
+rtl_lanes6_da430a9,placement,34.6,0,-7.0,0.099,,7712.4,54.0,"gain tag registers renamed; chains stitched branch by branch; flow-ci PASS in 11 min 50 s"
+cts_trial_1,clock tree (failed),,,,,,,,"hold repair stopped at the buffer limit (RSZ-0060); see cts_trial.rst"
+cts_trial_5,clock tree,-25.3,-1128.9,-10.4,,,8261.4,,"propagated clocks, placement parasitics; see cts_trial.rst"
