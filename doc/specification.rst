@@ -277,11 +277,15 @@ and 8 ps of hold uncertainty, and hold also at FF.
 Floorplan
 ---------
 
-The core holds about 7,600 um2 of standard cells (about 50,000 cells) and
-7,833 um2 of macros (8 x 8.36 x 33.6 um plus 2 x 33.25 x 84.0 um). At the
-specification's 54% starting utilization that is 28,580 um2, which at 1.4:1 is
-about 200 x 143 um. The outline is set from the first synthesis and fixed at
-RTL freeze.
+The plan's estimate was about 7,600 um2 of standard cells and 7,833 um2 of
+macros for eight lanes. The first synthesis at six lanes gave 53,917 cells
+and 7,144 um2 of cell area, which the swap to scan flops and the tap cells
+raise to about 8,050 um2 at the floorplan. The six lane banks and two parent
+banks take 7,271 um2 (6 x 8.36 x 33.6 um plus 2 x 33.25 x 84.0 um). At the
+specification's 54% starting utilization that is a core of 198.5 x 141.75 um
+at 1.4:1, and a die of 200.66 x 143.91 um with a 1.08 um margin. The
+derivation is repeated in flow/macros.tcl and in the run records. The
+outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +297,7 @@ RTL freeze.
      - Ingress edge register and ``rec_tready``, beside the ``rec_*`` pins at
        mid-height
    * - West, about 12 to 62 um
-     - Lane banks in two abutted columns of four (134.4 um tall), the left
+     - Lane banks in two abutted columns of three (100.8 um tall), the left
        column mirrored so that both columns' pins face a shared lane channel,
        and the lane pipelines in that channel
    * - South, about 64 to 164 um
