@@ -315,7 +315,7 @@ outline is fixed at RTL freeze.
 Macros keep the orientations R0 and MY, because their pins are on M4 on one
 edge. Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5
 and M6 over the core and the macros, and a mesh on M8 and M9, which carry no
-signals. The lane strip holds 16 mW of banks in about 7,000 um2, the densest
+signals. The lane strip holds 12 mW of banks (six at 2 mW) in about 5,200 um2, the densest
 power in the block, so the M8 and M9 mesh is finest there. Static IR drop is
 judged with feed points on M9 at a stated bump pitch, each fed as a
 bump-sized patch, against the specification's 3% per rail.
