@@ -233,7 +233,13 @@ acknowledge is high, so both are sampled as held data. Crossings carry a
 The sign-off modes are ``func`` and ``shift``. Scan is full scan, inserted by
 the flow after synthesis, with chains kept within one clock domain: eight on
 ``clk`` and one on ``ring_clk``, with the scan ports on the south edge. No
-chain ends on a synchronizer's first stage. Clock gates use the kit's ICG cell
+chain ends on a synchronizer's first stage. The seven flip-flops of the three reset
+synchronizers stay off the chains, because the kit has no scan flip-flop with
+an asynchronous clear. In test their outputs are controlled from the reset
+pins, and they are the only flip-flops that scan does not reach. Each
+SDFH scan flip-flop has an inverting output, so a chain inverts at every
+stage, and a chain's length and parity come from the layout (the run
+records give them for each pass). Clock gates use the kit's ICG cell
 behind ``gbt_clock_gate`` with the test enable driven by ``scan_en``. One gate
 serves each lane and one serves the scanner and gain pipeline.
 
