@@ -186,3 +186,32 @@ Second reading
      - Serious
      - With the root flag set, every record matches the build side
      - ``root_mixed``: a root whose records carry mixed child-select bits
+
+Results
+-------
+
+Every bench run named above passes on the RTL of LANES = 6, together with
+coverage and mutants (runs/bench_mutants.rst). The rows covered by flow runs
+stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Id
+     - Result
+     - Run record
+   * - R7, R13
+     - Banks in two abutted columns of three with facing pins, parent banks in
+       the south, pins on their edges; global placement overflow 0.099 and no
+       global-route overflow
+     - runs/place_first.rst, scripts/check_floorplan.tcl in CI
+   * - R14
+     - About 3,150 hold cells after the tree, most of them delay cells, with
+       the SRAM clock pins hung on register-tree leaves
+     - runs/cts_trial.rst
+   * - R8
+     - Feed points are bump-sized pads at a 50 um pitch
+       (signoff/power_sources.toml). The drop is judged by the whole
+       sign-off run on the routed database
+     - runs/pass1.rst
