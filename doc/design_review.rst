@@ -207,11 +207,11 @@ stand as follows.
        global-route overflow
      - runs/place_first.rst, scripts/check_floorplan.tcl in CI
    * - R14
-     - About 3,150 hold cells after the tree, most of them delay cells, with
-       the SRAM clock pins hung on register-tree leaves
-     - runs/cts_trial.rst
+     - 2,550 hold cells in the routed database (2,036 of them delay cells),
+       with the SRAM clock pins hung on register-tree leaves
+     - runs/cts_trial.rst, runs/pass1.rst
    * - R8
      - Feed points are bump-sized pads at a 50 um pitch
-       (signoff/power_sources.toml). The drop is judged by the whole
-       sign-off run on the routed database
+       (signoff/power_sources.toml). Static drop 2.66% at 72.2 mW on the
+       routed database, against 3%
      - runs/pass1.rst

@@ -39,3 +39,13 @@ The block answers ring station 1. The tree builder writes ``COUNT``,
 ``STATUS`` until ``busy`` clears. A refused write (kind 3) changes nothing,
 and the builder repeats it once ``busy`` has cleared. ``MIN_HESSIAN`` of 1 or
 more keeps both sides of every split weighted.
+
+Power feed
+----------
+
+The static IR drop was judged with bumps every 50 um for each supply (VSS
+offset by half a pitch), each modelled as a 16 um pad over the M9 straps. At
+that pitch the drop on the routed database is 2.66% of the supply at 72.2 mW,
+against the specification's 3% (runs/pass1.rst). The chip's bump map must
+give the block a pitch of 50 um or finer for each supply. The figure rests on
+the SRAM power estimates of the specification.

@@ -330,6 +330,28 @@ The SRAM views are abstract (LEF) and typical-only (Liberty, derated 10%), so
 every figure that rests on them, macro timing and macro power among them, is
 an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit da430a9. The first full pass to GDS and a whole
+sign-off run (runs/pass1.rst) called for no further RTL change: its misses
+are a hold miss of 1.2 ps, one clock leaf wire and four unbuffered scan ports,
+all mended in the layout. The outline is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 200.664 x 143.910 um (28,878 um2)
+   * - Core
+     - 198.504 x 141.750 um (28,138 um2), 1.08 um from the die edge
+   * - Utilization
+     - 54.0% at the floorplan, 55.7% in the routed database of the first pass
+   * - ``LANES``
+     - 6
+
 Verification
 ------------
 

@@ -8,3 +8,5 @@ rtl_lanes6_349a9df,placement,70.7,0,-5.6,0.099,,7732.2,54.0,"divider registers r
 rtl_lanes6_da430a9,placement,34.6,0,-7.0,0.099,,7712.4,54.0,"gain tag registers renamed; chains stitched branch by branch; flow-ci PASS in 11 min 50 s"
 cts_trial_1,clock tree (failed),,,,,,,,"hold repair stopped at the buffer limit (RSZ-0060); see cts_trial.rst"
 cts_trial_5,clock tree,-25.3,-1128.9,-10.4,,,8261.4,,"propagated clocks, placement parasitics; see cts_trial.rst"
+pass1_grt,global route,19.0,0,7.1,0,,,,"first full pass: RTL of da430a9, flow of 3ad4cef; SS with global-route parasitics after repair"
+pass1,final (GDS),1.2,0,-1.2,0,0,8278.3,55.7,"first full pass; sign-off run with extracted parasitics, SS setup and FF hold; see pass1.rst"

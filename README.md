@@ -9,33 +9,42 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with ten SRAM macros: one
 `fakeregfile_128x64` bank per histogram lane (`LANES` = 6) and two
 `fakeram7_256x256` parent banks.
 
-![placement](runs/placement.png)
+<img src="runs/routed.png" width="480" alt="final placement of the routed database, cells coloured by unit">
 
 ## Targets and results
 
-The block is not signed off. The first full pass (routing, GDS and a whole
-sign-off run) is in progress; until it lands, the figures below come from the
-bench, the logic checks and the placed database.
+The block is not signed off. The first full pass (variant `pass1`: RTL of
+da430a9, flow of 3ad4cef) went to GDS, and a whole `signoff run` in both modes
+at SS, TT and FF ended SIGNOFF FAIL with four classes of miss, all listed in
+signoff/pending (runs/pass1.rst). The RTL is frozen at da430a9.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | WNS +87.3 ps, TNS 0 after placement (ideal clocks) | runs/place_first.rst, `rtl_lanes6`, 467c4e5 |
-| Records per cycle | 1, no stall | `record_stalls` 0 | bench `workload`, b15f925 and 5b362c3 |
-| Node-pair scan | 2 x 6 x 128 = 1,536 cycles | 1,543 from the last record to the last beat | bench `workload`, 5b362c3 |
-| Back-to-back same-bin records | bit-exact at one per cycle | 5,880 records bit-exact against the model | bench `same_bin`, 5b362c3 |
-| Cells | about 50,000 (`LANES` 6 to 8) | 53,917 after synthesis at `LANES` = 6 | runs/logic_checks.rst |
-| SLVT share | at most 35% | 23.7% of 53,228 cells after placement | runs/place_first.rst |
-| Outline | 1.4:1, 54% at the start | 200.66 x 143.91 um die, 54.0% at the floorplan | runs/place_first.rst |
-| Coverage | 90% lines and branches | 99.7% and 99.3% | runs/bench_mutants.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 18/20 | runs/bench_mutants.rst |
-| Logic checks | pass | size, structure, crossings, equivalence, gate simulation and RTL pass | runs/logic_checks.rst |
-| Scan | full scan, 9 chains | 8,815 flops on chains of 1,056 to 1,059 (clk) and 358 (`ring_clk`), all shift | scripts/scan_shift.sh on `4_1_cts` |
-| Hold at FF, IR drop 3%, DRC, LVS, power | sign-off | not run on a routed database yet | |
+| Core clock, setup at SS, 5% OCV, 28 ps | 937.5 ps | WNS +1.2 ps, extracted | pass1 sign-off |
+| Hold at FF, 8 ps | no miss | -1.2 ps on 1 of 18,639 endpoints (open) | pass1 sign-off |
+| Ring clock, scan shift | 10 ns | setup +0.48 ns in shift at SS | pass1 sign-off |
+| Port registers near the mean clock arrival | 5% or 30 ps | 58.6 ps on 1 of 875 registers (open) | pass1 sign-off, scripts/port_clocks.tcl |
+| Clock slew at TT | 60 ps | 124 ps on 16 pins (open) | pass1 sign-off |
+| Buffer at every port | all | 4 scan ports unbuffered (open) | pass1 sign-off |
+| Records per cycle | 1, no stall | `record_stalls` 0 | bench `workload` |
+| Node-pair scan | 2 x 6 x 128 = 1,536 cycles | 1,543 from the last record to the last beat | bench `workload` |
+| Back-to-back same-bin records | bit-exact at one per cycle | 5,880 records bit-exact against the model | bench `same_bin` |
+| Cells | about 50,000 (at most 100,000) | 53,786 synthesized, 56,687 placed | pass1 sign-off |
+| SLVT share | at most 35% | 22.6% | pass1 `6_final.v` |
+| Outline | 1.4:1, 54% at the start, fixed at freeze | die 200.66 x 143.91 um, 54.0% at the floorplan, 55.7% routed | pass1 |
+| Signals M1 to M7, power M8 and M9 | | no signal wire above M7 | pass1 sign-off, routing |
+| Static IR drop | 3% per rail | 2.66% at 72.2 mW, bumps every 50 um | pass1 sign-off |
+| DRC, LVS, routing | clean | 0 judged markers, LVS traced clean, 0 router markers | pass1 sign-off |
+| Coverage | 90% lines and branches | 100% and 99.7% | pass1 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 90% | pass1 sign-off |
+| Scan | full scan | 8,815 flops on 9 chains, all shift; 7 reset synchronizer flops off the chains | scripts/scan_shift.sh on pass1 |
+| Reset | no control output unknown | four-state check passes on RTL and final netlist | scripts/xcheck.sh |
 
-Closed: the specification, interface and review documents, the RTL and its
-bench (all runs pass, coverage and mutants above the bars), the constraints of
-both modes, and the flow through placement with its floorplan, grid and scan.
-Open: routing and the whole sign-off run, RTL freeze, and the hand-off views.
+The sign-off figures are in runs/signoff.csv. Closed: documents, RTL and its
+bench, coverage and mutants, constraints, the flow to GDS, and the first
+whole sign-off run. Open: the four sign-off misses above (an ECO on the routed
+database is next), and the hand-off views (LEF, Liberty, SPEF), which the
+Makefile does not build yet.
 
 ## Documents
 
