@@ -42,7 +42,8 @@ power-sources:
 	  openroad -exit -no_splash -no_init scripts/power_sources.tcl
 
 # Whole sign-off: every stage, the command in both modes at SS and FF, and the
-# project's own checks (scan shift, four-state reset, port-register clocks).
+# project's own checks (scan shift, port-register clocks, utilization, SLVT share,
+# layers and chains on the final database, four-state reset).
 FINAL_DB := build/flow/results/asap7/dardanelle_gbt/base/6_final.odb
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dardanelle_gbt -j 8 || true
@@ -52,6 +53,7 @@ own-checks:
 	status=0; \
 	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
 	$(MAKE) port-clocks DB=$(FINAL_DB) || status=1; \
+	$(MAKE) flow-check CHECK_DB=$(abspath $(FINAL_DB)) || status=1; \
 	NETLIST_DB=$(FINAL_DB) NETLIST_FILE=build/xcheck-final/final.v openroad -exit -no_splash -no_init \
 	  scripts/write_netlist.tcl > /dev/null || status=1; \
 	scripts/xcheck.sh build/xcheck-final/final.v build/xcheck-final || status=1; \

@@ -77,3 +77,12 @@ waiting in the skid buffer, cannot be reached: the scan never reads in two
 consecutive cycles, so a waiting beat always leaves in the next cycle. It is
 not excluded, because the same text stands on line 92, whose arm is reached.
 The sequencer's default state arm is excluded with its reason.
+
+Six lanes
+---------
+
+At LANES = 6 (commit 5b362c3 and later, and in the first full pass) the
+default draw leaves survivor 108 (control): the core reset term stuck at 0 in
+``reset | scan_start`` in the logic of ``scanner.sibling_bin``. It has not
+been analysed yet and has no new test; it stays listed here as open. The
+mutants check passes with it (96.7% and 90%).
