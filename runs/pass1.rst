@@ -27,7 +27,9 @@ TT and FF.
    SIGNOFF FAIL dardanelle_gbt (not signed off): 25 passed; failed: slack, clocks, electrical, record
 
 ``record`` failed only because runs/signoff.csv did not exist yet. The run
-was repeated with ``--record`` and the misses listed in signoff/pending.
+was repeated with ``--record`` after the misses were listed in
+signoff/pending, and ended ``SIGNOFF OPEN dardanelle_gbt (not signed off): 25
+passed; open: slack, clocks, electrical``. It wrote runs/signoff.csv.
 
 Figures
 -------
