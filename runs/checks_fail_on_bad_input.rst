@@ -36,3 +36,18 @@ copy exited with 2::
 The flow's own logs are searched for the same ``STA-0`` warnings, so a constraint that
 matches nothing fails ``flow-check`` whether it shows while the flow reads the SDC or in the
 check.
+
+Scan fault-site count
+---------------------
+
+``make scan-faults`` (scripts/scan_faults.tcl) counts the stuck-at fault sites on the
+flip-flops left off the scan chains. On the placed database of variant ``stub``, the
+throwaway top of runs/stub_detail_place_stall.rst, whose netlist has no reset
+synchronizer, it exited with 2::
+
+  scan_faults: FAIL, no reset synchronizer flop in .../stub/3_place.odb
+  scan_faults: FAIL, see build/scan/scan_faults.log
+
+On the release database it lists the seven synchronizer stages and ends::
+
+  scan_faults: fault sites 398432, on the flops off the chains and their own drivers 114 (0.0286%)

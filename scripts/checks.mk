@@ -6,7 +6,7 @@ DB ?= build/flow/results/asap7/dardanelle_gbt/base/6_final.odb
 SPEF ?= $(wildcard $(basename $(DB)).spef)
 SCAN_DIR ?= build/scan
 
-.PHONY: scan-shift port-clocks
+.PHONY: scan-shift port-clocks scan-faults
 
 scan-shift:
 	scripts/scan_shift.sh $(DB) $(SCAN_DIR)
@@ -21,6 +21,17 @@ port-clocks:
 	if [ $$status -ne 0 ] || ! grep -q '^port_clocks: pass' $(SCAN_DIR)/port_clocks.log; then \
 	  grep -q '^port_clocks:' $(SCAN_DIR)/port_clocks.log || echo "port_clocks: FAIL, see $(SCAN_DIR)/port_clocks.log"; \
 	  exit 1; \
+	fi
+
+# Stuck-at fault sites on the flops left off the chains, an upper bound of what scan loses
+scan-faults:
+	@mkdir -p $(SCAN_DIR)
+	@status=0; \
+	FAULTS_DB=$(DB) openroad -threads 1 -exit -no_splash -no_init scripts/scan_faults.tcl \
+	  > $(SCAN_DIR)/scan_faults.log 2>&1 || status=$$?; \
+	grep '^scan_faults:' $(SCAN_DIR)/scan_faults.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan_faults: fault sites' $(SCAN_DIR)/scan_faults.log; then \
+	  echo "scan_faults: FAIL, see $(SCAN_DIR)/scan_faults.log"; exit 1; \
 	fi
 
 # Hold slack on the SRAM inputs at FF, placement estimate against an extracted SPEF

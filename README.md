@@ -96,6 +96,7 @@ where they are missing.
 | `make views-check`, `make views-check-bad` | the Liberty views against the block's own timing; the second passes only if the check fails on a wrong model |
 | `make accumulate-paths`, `make accumulate-paths-bad` | each lane's accumulate and bypass paths at SS, and every exception of both modes against them |
 | `make timing-record` | clock insertion and skew by group, hold cells by cause, worst setup paths by class |
+| `make scan-faults` | stuck-at fault sites on the flip-flops left off the scan chains, against all |
 | `make hold-correlation` | placement-estimated against extracted hold slack on the SRAM inputs |
 | `make layout-images` | the four layout pictures of runs/ |
 | `make pin-map` | the pin table of the integration notes |
