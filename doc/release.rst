@@ -149,9 +149,10 @@ Nothing is left in signoff/pending. These limits stay:
   6 mW a macro, so every SRAM figure is an estimate.
 - The FF library of the RVT SIMPLE cells is a later release than the SS one, and
   OpenSTA warns of 14 arcs that differ (STA-1111) when both are loaded.
-- The ECO stage mends only what a threshold-voltage swap can mend. Delay cells on
-  the routed database were tried and dropped: the router routed every net with a
-  guide again from the reloaded database (runs/closure.rst).
+- The ECO stage mends setup only by threshold-voltage swaps. Hold that the swaps leave
+  under their 3 ps margin gets delay cells and an incremental route (runs/eco_cells.rst);
+  the release database needed none, and the stage, as it stands after the release,
+  rebuilds that database byte for byte.
 - The ingress input paths are the closest to their limit (+3.0 ps). Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
 - Mutant survivor 103 (the core reset term of the scanner's clock-gate enable) is

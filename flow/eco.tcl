@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, by threshold-voltage swaps alone. The three flavours
+# Timing ECO on the routed database, first step: threshold-voltage swaps. The three flavours
 # of a cell share one layout but for the implant layers, so a swap needs no placement or
 # routing change. Each session times one sign-off mode (ECO_MODE) at one corner
 # (ECO_CORNER), as sign-off does: the port budgets count from a reference register that
@@ -6,52 +6,9 @@
 # scan_in path 4.7 ps apart from sign-off's reading. Per mode, a fast survey lists the
 # cells on tight hold paths; the slow session mends setup with faster flavours, away from
 # those cells, and hold at SS, and lists the cells on tight setup paths; the fast session
-# then mends hold with slower flavours, away from those.
-source $::env(SCRIPTS_DIR)/util.tcl
-
-# The kit's clock gates carry a 'when' on their clock arc that OpenSTA reads as a stop
-# while SE is held at 1, which leaves every gated register untimed in shift mode;
-# sign-off times them. The SEQ libraries are read from run-time copies without it.
-set copies $::env(RESULTS_DIR)/eco_liberty
-file mkdir $copies
-set libraries {}
-foreach library $::env([string toupper $::env(CORNERS)]_LIB_FILES) {
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set source [open $library]
-    set text [read $source]
-    close $source
-    set library $copies/[file tail $library]
-    set copy [open $library w]
-    puts -nonewline $copy [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$\n} $text {}]
-    close $copy
-  }
-  lappend libraries $library
-}
-set ::env([string toupper $::env(CORNERS)]_LIB_FILES) $libraries
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
-set block [ord::get_db_block]
-set mode $::env(ECO_MODE)
-set corner $::env(ECO_CORNER)
-set step $::env(ECO_STEP)
-
-# parasitics from flow/eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-
-# The mode's constraints against the built tree, as sign-off reads them. They come after
-# the parasitics, since the port budgets' reference register is chosen when they are read.
-set ::clock_tree_built 1
-unset -nocomplain ::env(SCAN_EN_FREE)
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-proc slacks {label} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  utl::info FLW 951 [format "%s %s %s, %s: setup %.1f ps, hold %.1f ps" $::mode $::corner $::step $label \
-    $setup $hold]
-  return [list $setup $hold]
-}
+# then mends hold with slower flavours, away from those. What the swaps leave of hold is
+# taken by delay cells (flow/eco_cells.tcl, then flow/eco_route.tcl).
+source [file join [file dirname [file normalize [info script]]] eco_load.tcl]
 
 # ps. Sign-off judges both checks at 0; the margin covers the difference between this
 # session's delay calculation and sign-off's, and a swap must leave the other check at
@@ -60,6 +17,9 @@ proc slacks {label} {
 set margin 3
 set guard 5
 set limit 10
+# An endpoint takes a delay cell only with this much setup at SS: one HB1xp67 with its
+# wire adds about 30 ps there.
+set cell_room 100
 
 # The next flavour towards the slow end (R) or the fast end (SL), or "".
 proc flavour {master direction} {
@@ -85,24 +45,6 @@ proc tight {side} {
     }
   }
   return [dict keys $names]
-}
-
-proc read_list {file} {
-  set names [dict create]
-  set channel [open $file]
-  foreach name [split [read $channel] \n] {
-    if {$name ne ""} {
-      dict set names $name 1
-    }
-  }
-  close $channel
-  return $names
-}
-
-proc write_list {file names} {
-  set channel [open $file w]
-  puts $channel [join $names \n]
-  close $channel
 }
 
 # The least slack of one check at a cell's own data inputs, in ps.
@@ -212,11 +154,18 @@ if {$corner eq "slow"} {
   set names [tight max]
   write_list $setup_list $names
   utl::info FLW 961 "[llength $names] cells on paths with less than $limit ps of setup at the $corner corner."
+  # the endpoints with little setup, which the delay-cell step leaves alone
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -slack_max $cell_room -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_full_name [$end pin]]
+  }
+  write_list $::env(RESULTS_DIR)/5_4_eco_${mode}_setup_ends.txt [lsort -unique $ends]
+  utl::info FLW 962 "[llength [lsort -unique $ends]] endpoints with less than $cell_room ps of setup at the $corner corner."
 }
 
-# A miss that no swap can mend is left to sign-off. Delay cells would need a detailed
-# route, and in this router every net that has a guide is routed again: a trial on the
-# first pass put 621,000 markers on the existing wires within half an iteration.
+# A setup miss that no swap can mend is left to sign-off; a hold miss goes to the delay-cell
+# step.
 if {($corner eq "slow" && $setup < 0) || $hold < 0} {
   utl::warn FLW 960 [format "Misses left after the swaps: setup %.1f ps, hold %.1f ps." $setup $hold]
 }

@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)
 ROUTE_INPUTS = $(FLOW_ROOT)/flow/route_pre.tcl
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl)
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # $(call flow_stage,name,previous,files,do-targets,result): run the targets when the sum
@@ -81,10 +81,14 @@ route: cts
 	$(call flow_stage,route,cts,$(ROUTE_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" do-route,5_route.odb)
 
 # The ECO stage takes the routed and filled database to 6_1_fill.odb, which the finishing
-# stage reads in place of the flow's own fill step.
-ECO_RUN = "DONT_USE_CELLS=$(FLOW_DONT_USE)" run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
-# $(call eco_session,mode,corner,step,input,output)
-eco_session = $(ORFS_MAKE) $(ECO_RUN) ECO_MODE=$(1) CORNERS=$(2) ECO_CORNER=$(2) ECO_STEP=$(3) \
+# stage reads in place of the flow's own fill step: threshold-voltage swaps (eco.tcl), then
+# delay cells for the hold that they leave (eco_cells.tcl, a session for each mode and
+# corner), then the route of those cells (eco_route.tcl). Without delay cells the last two
+# steps copy their input.
+ECO_RUN = "DONT_USE_CELLS=$(FLOW_DONT_USE)" run
+# $(call eco_session,mode,corner,step,input,output[,script])
+eco_session = $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(if $(6),$(6),eco.tcl) \
+  ECO_MODE=$(1) CORNERS=$(2) ECO_CORNER=$(2) ECO_STEP=$(3) \
   ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3)
 eco: route
 	$(call flow_stage,eco,route,$(ECO_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
@@ -94,7 +98,13 @@ eco: route
 	  && $(call eco_session,func,fast,repair,5_4_eco_1.odb,5_4_eco_2.odb) \
 	  && $(call eco_session,shift,fast,survey,5_4_eco_2.odb,) \
 	  && $(call eco_session,shift,slow,repair,5_4_eco_2.odb,5_4_eco_3.odb) \
-	  && $(call eco_session,shift,fast,repair,5_4_eco_3.odb,6_1_fill.odb) \
+	  && $(call eco_session,shift,fast,repair,5_4_eco_3.odb,5_4_eco_4.odb) \
+	  && $(call eco_session,func,fast,cells,5_4_eco_4.odb,5_4_eco_5.odb,eco_cells.tcl) \
+	  && $(call eco_session,func,slow,cells,5_4_eco_5.odb,5_4_eco_6.odb,eco_cells.tcl) \
+	  && $(call eco_session,shift,fast,cells,5_4_eco_6.odb,5_4_eco_7.odb,eco_cells.tcl) \
+	  && $(call eco_session,shift,slow,cells,5_4_eco_7.odb,5_4_eco_8.odb,eco_cells.tcl) \
+	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl ECO_INPUT=5_4_eco_8.odb \
+	    ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=5_4_eco_route \
 	  && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc,6_1_fill.odb)
 
 final: eco

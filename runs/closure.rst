@@ -133,12 +133,15 @@ the 3 ps margin. On pass1's routed database (run ``pass1eco``) the func session 
 hold from -1.2 to +3.0 ps with 22 swaps and setup from +1.1 to +3.3 ps with one, and the
 shift session found hold at +4.6 ps with nothing to mend.
 
-Delay cells were tried as the stage's second step and dropped. From a reloaded routed
-database the detailed router routes every net that has a guide again, and with the
-existing wires in place it reported 621,725 markers halfway through its first
-iteration, while only two nets had changed. A global route there also reroutes every
-net. A miss that no swap can mend is therefore left to sign-off, and the stage warns of
-it.
+Delay cells were tried as the stage's second step and first dropped. From a reloaded
+routed database the detailed router routes every net that has a guide again, and with
+the existing wires in place it reported 621,725 markers halfway through its first
+iteration, while only two nets had changed. Later trials found the cause and a way
+through (runs/eco_cells.rst): with the guides cleared on every net that is neither
+changed nor near a new cell, and the tree's non-default rules taken off, the router
+changes only the nets around the cells. The stage now takes the hold that the swaps
+leave with delay cells (flow/eco_cells.tcl, flow/eco_route.tcl). The release database
+needed none.
 
 Hold cells and the tree
 -----------------------

@@ -16,3 +16,8 @@ restitch,clock tree,,,,,,,,"chains ordered by clock leaf after the tree: 952 hol
 pass1eco,ECO on the routed database,3.3,0,3.0,,,,,"threshold-voltage swaps on pass1: 22 for hold, 1 for setup; no placement or wire change; see closure.rst"
 release_515a1ab,final (GDS),3.0,0,-0.4,0,,,,"make signoff on a clean checkout: SIGNOFF FAIL; the ECO wrote the extracted database (routing, DRC, LVS markers) and missed a shift hold of -0.44 ps at SS; see release.rst"
 release,final (GDS),3.0,0,5.1,0,0,8141.5,55.2,"make signoff on a clean checkout of 77f896e from an empty build, 3,383 s: SIGNOFF PASS, 28 passed, own checks pass; see release.rst"
+ecotry_2,ECO detailed route (stopped),,,,,,,,"40 delay cells on the release database, every net's guides kept: 163 then 88 markers, DRT-1231 in iteration 2; see eco_cells.rst"
+ecotry_3,ECO detailed route (stopped),,,,,,,,"guides only on the 80 changed nets, other cells locked: 157 then 88 markers, the same DRT-1231; see eco_cells.rst"
+ecotry_4,ECO detailed route,,,,,38,,,"and the tree's non-default rules taken off: 74 markers after iteration 0, 38 after 64; see eco_cells.rst"
+ecotry_5,ECO detailed route,3.0,0,7.3,,0,,,"and guides on the 9,905 nets within 5 um of a cell: 0 markers after four iterations, 43 nets changed; extracted hold +8.7 ps FF, +7.3 ps SS; see eco_cells.rst"
+ecov8,final (GDS),3.0,0,8.1,0,0,,,"the ECO stage's delay-cell steps with ECO_HOLD_TARGET=8 on the release's routed database: 15 cells, 15 nets rerouted; SIGNOFF PASS, 29 passed; not the release; see eco_cells.rst"

@@ -48,9 +48,9 @@ The sign-off figures are in runs/signoff.csv. Closed: the first pass's four
 classes of miss, each at its cause (runs/closure.rst), the hand-off views with
 their own check, the integration notes and both additional asks. Nothing is
 left in signoff/pending. What stays open is listed in doc/release.rst: the SRAM
-figures rest on typical-only views, the ECO stage mends only what a
-threshold-voltage swap can mend, and the ingress input paths remain the
-closest to their limit.
+figures rest on typical-only views, the ECO stage mends setup only by
+threshold-voltage swaps, and the ingress input paths remain the closest to
+their limit.
 
 Pictures of the release database: [units](runs/layout_units.png),
 [routing on M4 to M7](runs/layout_routing.png),
@@ -87,7 +87,7 @@ where they are missing.
 | `make unit` | the FP32 arithmetic unit benches against NumPy |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make ci-function` | bench, coverage and mutants |
-| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps |
+| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells with an incremental route (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
 | `make flow-ci` | the flow through placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | every stage, the whole sign-off and the project's own checks; fails when either fails |
