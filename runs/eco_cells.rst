@@ -92,8 +92,9 @@ each mode and corner and then flow/eco_route.tcl:
   inserted: their nets got no guide), clears the guides of every net that is neither
   changed nor within 5 um of a new cell, takes the non-default rules off, and runs the
   detailed route. It fails when the router leaves a marker or a net unrouted.
-- Without a cell, both steps copy their input. On the release's routed database the
-  stage then wrote a 6_1_fill.odb identical to the release's, byte for byte (MD5
+- Without a cell, both steps copy their input. On the release's routed database
+  (variant ``ecov``, the stage's sessions run one by one with the commands of
+  flow/flow.mk) the stage then wrote a 6_1_fill.odb identical to the release's, byte for byte (MD5
   262668bc2fad80398c038b004a06af12), so the release database is what the stage
   builds today.
 
