@@ -147,6 +147,12 @@ The whole sign-off run on it (``signoff run signoff/dardanelle_gbt.toml -D varia
      - 24.9 ps, 33.6 ps
      - 24.9 ps, 33.6 ps
 
+The project's own checks on ecov8's final database passed: ``make own-checks
+FLOW_VARIANT=ecov8 SIGNOFF_OUT=build/signoff/ecov8`` gave ``scan_shift: pass``,
+``port_clocks: pass`` and ``xcheck: pass``, and its ``flow-check`` stopped with ``no
+database``, since ecov8 has no floorplan database of its own; run again with the release's
+(``CHECK_FLOORPLAN_DB``), it gave ``flow-check: PASS`` with SLVT at 23.2% of 55,277 cells.
+
 ecov8 is not the release: release 1.0 stays the database that ``make signoff`` built with
 the stage's default target, and no views were written from ecov8. A later release that
 wants 8 ps of hold margin, for a top that times the block flat, builds with
