@@ -41,9 +41,9 @@ Attempts
      - 69, 5, 9, then 0 markers after four iterations; 891 s
 
 Causes, read from the router's marker file after iteration 1 of trial 3 (88 markers): 83
-were ``Metal Spacing`` between clock nets with the tree's double-spacing rule
-(``CTS_NDR_0``) and the M1 and M2 power rails, on wires that the flow's own route had
-left; the router ripped up those regions and with them the untouched neighbours, such
+were ``Metal Spacing`` on clock nets with the tree's double-spacing rule (``CTS_NDR_0``),
+74 of them against the M1 and M2 power rails and 9 against neighbouring cells and nets,
+on wires that the flow's own route had left; the router ripped up those regions and with them the untouched neighbours, such
 as the SI pin above, which had no guide left to route with (trial 3) or no access point
 beside the clock buffer ``clkbuf_2_1_0_scanner/scan_clk`` (trial 2). With the rules
 taken off, the markers that stayed (trial 4: 21 ``Lef58EolKeepOut``, 8 shorts, 5
