@@ -76,3 +76,4 @@ include scripts/images.mk
 include scripts/views.mk
 include tb/unit/unit.mk
 include flow/flow.mk
+include eco/skip.mk

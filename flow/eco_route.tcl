@@ -1,5 +1,6 @@
-# Timing ECO on the routed database, last step: route the delay cells of flow/eco_cells.tcl
-# (instances named eco_hold_*) into the existing wiring, and fill again. Without such
+# ECO route on the routed database: route new cells into the existing wiring, and fill
+# again. The cells are the delay cells of flow/eco_cells.tcl (instances named eco_hold_*),
+# or those listed in the file ECO_ROUTE_CELLS, such as a functional ECO's. Without such
 # cells the database is copied unchanged to ECO_OUTPUT.
 #
 # The detailed router reroutes every net that has a guide. So only the changed nets and
@@ -16,13 +17,25 @@ set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 set cells {}
-foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} {
+if {[info exists ::env(ECO_ROUTE_CELLS)] && $::env(ECO_ROUTE_CELLS) ne ""} {
+  set channel [open $::env(RESULTS_DIR)/$::env(ECO_ROUTE_CELLS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$::env(ECO_ROUTE_CELLS) names $name, which the database lacks."
+    }
     lappend cells $inst
+  }
+  close $channel
+} else {
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} {
+      lappend cells $inst
+    }
   }
 }
 if {[llength $cells] == 0} {
-  utl::info FLW 970 "No delay cell to route."
+  utl::info FLW 970 "No new cell to route."
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $output
   exit
 }
@@ -88,10 +101,10 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-utl::info FLW 971 "[llength $cells] delay cells, [dict size $changed] changed nets, $guided nets with guides,\
+utl::info FLW 971 "[llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides,\
   $rules non-default rules taken off."
 
-set report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+set report $::env(REPORTS_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}]_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 set channel [open $report]
 set markers [regexp -all -line {^violation type} [read $channel]]

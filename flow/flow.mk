@@ -90,8 +90,10 @@ ECO_RUN = "DONT_USE_CELLS=$(FLOW_DONT_USE)" run
 eco_session = $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(if $(6),$(6),eco.tcl) \
   ECO_MODE=$(1) CORNERS=$(2) ECO_CORNER=$(2) ECO_STEP=$(3) \
   ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3)
-eco: route
-	$(call flow_stage,eco,route,$(ECO_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
+# ECO_AFTER names the stage that gives 5_route.odb: the route, or a functional ECO's.
+ECO_AFTER ?= route
+eco: $(ECO_AFTER)
+	$(call flow_stage,eco,$(ECO_AFTER),$(ECO_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl ECO_INPUT=5_route.odb RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  && $(call eco_session,func,fast,survey,5_route.odb,) \
 	  && $(call eco_session,func,slow,repair,5_route.odb,5_4_eco_1.odb) \

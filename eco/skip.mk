@@ -1,0 +1,63 @@
+# Release 1.1, the feature-skip ECO: the patched copy, its bench and its synthesis.
+
+SKIP_CONFIG := signoff/dardanelle_gbt_skip.toml
+SKIP_SRC := build/skip/src
+SKIP_RTL := build/skip/rtl
+SKIP_PATCHES := $(filter-out eco/skip/rtl.patch,$(sort $(wildcard eco/skip/*.patch)))
+
+.PHONY: skip-rtl skip-src skip-model-test skip-bench skip-ci-function
+
+# The copies are laid again on every call. Files keep their content, so the stamped flow
+# stages see no change unless a patch changed. The RTL has its own copy, which synthesis
+# reads, apart from the bench, model and documents.
+skip-rtl:
+	rm -rf $(SKIP_RTL)
+	mkdir -p $(SKIP_RTL)
+	cp -r rtl/. $(SKIP_RTL)/
+	patch -p2 -s -d $(SKIP_RTL) < eco/skip/rtl.patch
+
+skip-src: skip-rtl
+	rm -rf $(SKIP_SRC)
+	mkdir -p $(SKIP_SRC)
+	cp -r tb model doc tests $(SKIP_SRC)/
+	for patch in $(SKIP_PATCHES); do patch -p1 -s -d $(SKIP_SRC) < $$patch; done
+	$(PYTHON) $(SKIP_SRC)/model/make_cases.py --lanes $(LANES) --out $(SKIP_SRC)/tests/cases --only skip_masks
+
+skip-model-test: skip-src
+	cd $(SKIP_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+skip-bench: skip-src
+	signoff run $(SKIP_CONFIG) --only lock,design,bench --out build/signoff/skip-bench
+
+skip-ci-function: skip-src
+	signoff run $(SKIP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/skip-ci-function -j 8
+
+# The patched RTL synthesised as a variant of its own, for equiv to compare with the
+# ECO's final netlist.
+SKIP_VARIANT := skip
+SKIP_VERILOG = $(sort $(wildcard $(abspath $(SKIP_RTL))/*.sv))
+.PHONY: skip-synth
+skip-synth: skip-rtl
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(SKIP_VARIANT) VERILOG_FILES="$(SKIP_VERILOG)"
+
+# The functional ECO on the routed 1.0 database (eco/skip/functional.tcl), then its route
+# by flow/eco_route.tcl with the selection widened to the ECO's own cells. Its result
+# stands in for the route of a variant, so the timing ECO and the final stage then run on
+# it as for 1.0 (ECO_AFTER=functional).
+SKIP_START = $(FLOW_WORK)/results/asap7/dardanelle_gbt/base/6_final.odb
+FUNCTIONAL_INPUTS = $(FLOW_ROOT)/eco/skip/functional.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+  $(FLOW_WORK)/stamps/base/final
+.PHONY: functional skip-final
+functional:
+	$(call flow_stage,functional,,$(FUNCTIONAL_INPUTS),$(ECO_RUN) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/eco/skip/functional.tcl ECO_START=$(SKIP_START) \
+	  RUN_LOG_NAME_STEM=5_3_functional \
+	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
+	    ECO_INPUT=5_3_functional.odb ECO_OUTPUT=5_route.odb ECO_ROUTE_CELLS=5_3_functional_cells.txt \
+	    RUN_LOG_NAME_STEM=5_3_functional_route \
+	  && cp $(dir $(SKIP_START))5_route.sdc $(FLOW_RESULTS)/5_route.sdc,5_route.odb)
+
+skip-final: skip-rtl
+	$(MAKE) --no-print-directory final FLOW_VARIANT=base
+	$(MAKE) --no-print-directory final FLOW_VARIANT=$(SKIP_VARIANT) ECO_AFTER=functional \
+	  VERILOG_FILES="$(SKIP_VERILOG)"
