@@ -41,30 +41,36 @@ power-sources:
 	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/base/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
 	  openroad -exit -no_splash -no_init scripts/power_sources.tcl
 
-# Whole sign-off: every stage, the command in both modes at SS, TT and FF, then the
-# project's own checks (scan shift, port-register clocks, floorplan, layers, utilization
-# and SLVT share on the final database, four-state reset). It fails when either fails.
+# Whole sign-off of release 1.0 and of the feature-skip ECO (release 1.1): every stage, the
+# command in both modes at SS, TT and FF, then the project's own checks (scan shift,
+# port-register clocks, floorplan, layers, utilization and SLVT share on the final
+# database, four-state reset). It fails when any of them fails.
 FLOW_VARIANT ?= base
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff/dardanelle_gbt
 FINAL_DB = build/flow/results/asap7/dardanelle_gbt/$(FLOW_VARIANT)/6_final.odb
+XCHECK_OUT ?= build/xcheck-final
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  || status=$$?; \
 	own=0; \
 	$(MAKE) own-checks || own=1; \
-	echo "signoff: sign-off run exit $$status, own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	echo "signoff: 1.0 sign-off run exit $$status, own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
+	skip=0; \
+	$(MAKE) skip-signoff || skip=1; \
+	echo "signoff: 1.0 $$([ $$status -eq 0 ] && [ $$own -eq 0 ] && echo pass || echo FAIL)," \
+	  "1.1 $$([ $$skip -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$skip -eq 0 ]
 
 own-checks:
 	status=0; \
 	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
 	$(MAKE) port-clocks DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	$(MAKE) flow-check CHECK_DB=$(abspath $(FINAL_DB)) || status=1; \
-	NETLIST_DB=$(FINAL_DB) NETLIST_FILE=build/xcheck-final/final.v openroad -exit -no_splash -no_init \
+	NETLIST_DB=$(FINAL_DB) NETLIST_FILE=$(XCHECK_OUT)/final.v openroad -exit -no_splash -no_init \
 	  scripts/write_netlist.tcl > /dev/null || status=1; \
-	scripts/xcheck.sh build/xcheck-final/final.v build/xcheck-final || status=1; \
+	scripts/xcheck.sh $(XCHECK_OUT)/final.v $(XCHECK_OUT) || status=1; \
 	echo "own-checks: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 

@@ -61,3 +61,16 @@ skip-final: skip-rtl
 	$(MAKE) --no-print-directory final FLOW_VARIANT=base
 	$(MAKE) --no-print-directory final FLOW_VARIANT=$(SKIP_VARIANT) ECO_AFTER=functional \
 	  VERILOG_FILES="$(SKIP_VERILOG)"
+
+# Sign-off of release 1.1 and the own checks on its database. The floorplan check reads
+# the 1.0 floorplan, which the ECO keeps.
+SKIP_OUT = build/signoff/dardanelle_gbt_skip
+.PHONY: skip-signoff
+skip-signoff: skip-src skip-synth skip-final
+	status=0; \
+	signoff run $(SKIP_CONFIG) --out $(SKIP_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	own=0; \
+	$(MAKE) own-checks FLOW_VARIANT=$(SKIP_VARIANT) SIGNOFF_OUT=$(SKIP_OUT) XCHECK_OUT=build/xcheck-skip \
+	  CHECK_FLOORPLAN_DB=$(FLOW_WORK)/results/asap7/dardanelle_gbt/base/2_floorplan.odb || own=1; \
+	echo "skip-signoff: sign-off run exit $$status, own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
