@@ -187,6 +187,50 @@ Second reading
      - With the root flag set, every record matches the build side
      - ``root_mixed``: a root whose records carry mixed child-select bits
 
+Release 1.1 review
+------------------
+
+Release 1.1 adds skip masks to the split search as a functional ECO on the
+routed 1.0 database. The change was read against the requirements' rule for
+ECOs, the released documents, RTL and scripts, and the sign-off command's help
+on ``frozen`` and ``equiv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One mask for both sides cannot serve sampling per node. With the child
+       drawing features 0, 2 and 4 (skip 0x2A) and the sibling 1, 3 and 5,
+       either side can report a feature that was never drawn for it
+     - Serious
+     - ``CHILD_SKIP`` at 0x05 and ``SIBLING_SKIP`` at 0x06, indexed by side
+       and feature at the gain pipeline's input tag (24 flops)
+     - ``skip_masks`` on the 1.1 copy: child 0x2A and sibling 0x15 in one
+       node pair
+   * - E2
+     - A start database built from release files that carry the change is
+       not the 1.0 layout. The synthesis stamp changes, ``make`` places a new
+       layout, and the 1.0 bench (revision 1, 0x05 refused) fails
+     - Serious
+     - The 1.0 files stay as they are. The change is a set of patches in
+       eco/skip applied to a copy under build/skip, synthesised as variant
+       ``skip``, with its own sign-off configuration, design description and
+       make targets
+     - ``make signoff``, which signs off both configurations
+   * - E3
+     - Routing only the new and touched nets failed in the ring unit in the
+       hold-cell trials (DRT-1231, or 38 markers against untouched ring nets)
+     - Serious
+     - flow/eco_route.tcl routes a listed cell set as well as the hold cells,
+       and keeps guides on every net within 5 um of a new cell
+     - The ECO's routing and DRC checks, with their marker counts
+
 Results
 -------
 

@@ -482,6 +482,12 @@ the write 0x4101_0000_0003.
    * - 0x04
      - ``MIN_HESSIAN``
      - Minimum child Hessian, uint32
+   * - 0x05
+     - ``CHILD_SKIP`` (release 1.1)
+     - ``[5:0]``, a set bit f leaves feature f out of the child's split search
+   * - 0x06
+     - ``SIBLING_SKIP`` (release 1.1)
+     - ``[5:0]``, the same for the sibling
    * - 0x08
      - ``STATUS``
      - ``busy``, ``ready``, ``done``, ``core_reset`` (write 1 to clear),
@@ -495,10 +501,20 @@ the write 0x4101_0000_0003.
      - Gradient and Hessian totals of each side
 
 The Registers and Status bits sections of the interface document give every
-bit. One node runs as follows:
+bit.
+
+Release 1.1 adds the two skip masks and reads revision 2 in ``ID[15:8]``,
+where release 1.0 reads 1. Software must read ``ID`` and write the masks only
+on revision 2, because release 1.0 refuses a write to 0x05 or 0x06. The masks
+behave as ``COUNT``, ``LAMBDA`` and ``MIN_HESSIAN`` do. A write while ``busy``
+is refused, the core samples both at the node start, and a ring reset clears
+them, so a builder that never writes them gets the split search of 1.0. The
+unused bits read as zero. A side whose every feature is skipped reports
+``found`` clear, and a root node ignores ``SIBLING_SKIP``. One node runs as follows:
 
 #. After a reset, the tree builder waits for ``STATUS.ready``.
-#. It writes ``COUNT``, ``LAMBDA`` and ``MIN_HESSIAN``, then ``CONTROL`` with
+#. It writes ``COUNT``, ``LAMBDA`` and ``MIN_HESSIAN`` (and on release 1.1
+   the skip masks that differ from the last node's), then ``CONTROL`` with
    the start bit, the build side and the root flag. ``MIN_HESSIAN`` of 1 or
    more keeps both sides of every split weighted.
 #. A refused write (kind 3) changes nothing. The station refuses a start or a
