@@ -11,13 +11,16 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 
 <img src="runs/layout_units.png" width="640" alt="release database, cells coloured by unit, with the eight SRAM banks outlined">
 
-Release 1.0. The block is signed off: `make signoff` on a clean checkout of
-commit 77f896e, from an empty `build/` with 8 threads, built every stage to GDS,
-ran the whole sign-off in both modes at SS, TT and FF and the project's own
-checks in 56 minutes, and ended `SIGNOFF PASS dardanelle_gbt: 28 passed`
+Release 1.0 is signed off. `make signoff` on a clean checkout of commit
+77f896e5b93d0609fe30803cc4ff66c435bb63d0 (77f896e), from an empty `build/`
+with 8 threads, built every stage to GDS, ran the whole sign-off in both modes
+at SS, TT and FF and the project's own checks in 56 minutes on the machine of
+that run, and ended `SIGNOFF PASS dardanelle_gbt: 28 passed`
 (runs/release.rst). The RTL and the outline were frozen at da430a9. Every
-figure below comes from that run, variant `base`, and the release commit is
-tagged `v1.0`. The release notes are in doc/release.rst.
+figure below comes from that run, variant `base`. The repository carries no
+release tags, so each release is named by its commit. The release notes are in
+doc/release.rst, and release 1.1 (the skip masks, a functional ECO on the 1.0
+layout) is described there and in runs/eco_skip.rst.
 
 ## Targets and results
 
