@@ -29,8 +29,10 @@ skip-model-test: skip-src
 skip-bench: skip-src
 	signoff run $(SKIP_CONFIG) --only lock,design,bench --out build/signoff/skip-bench
 
+SKIP_JOBS ?= 8
 skip-ci-function: skip-src
-	signoff run $(SKIP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/skip-ci-function -j 8
+	signoff run $(SKIP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/skip-ci-function \
+	  -j $(SKIP_JOBS)
 
 # The patched RTL synthesised as a variant of its own, for equiv to compare with the
 # ECO's final netlist.
@@ -67,10 +69,32 @@ skip-final: skip-rtl
 SKIP_OUT = build/signoff/dardanelle_gbt_skip
 .PHONY: skip-signoff
 skip-signoff: skip-src skip-synth skip-final
+	views=0; \
+	$(MAKE) views FLOW_VARIANT=$(SKIP_VARIANT) || views=1; \
 	status=0; \
 	signoff run $(SKIP_CONFIG) --out $(SKIP_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
 	own=0; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SKIP_VARIANT) SIGNOFF_OUT=$(SKIP_OUT) XCHECK_OUT=build/xcheck-skip \
 	  CHECK_FLOORPLAN_DB=$(FLOW_WORK)/results/asap7/dardanelle_gbt/base/2_floorplan.odb || own=1; \
-	echo "skip-signoff: sign-off run exit $$status, own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	echo "skip-signoff: views $$([ $$views -eq 0 ] && echo pass || echo FAIL), sign-off run exit $$status," \
+	  "own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+# Cropped picture of the ECO's new cells on the 1.1 final database, for runs/
+ECO_IMAGE_DB = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SKIP_VARIANT)/6_final.odb
+ECO_IMAGE_CELLS = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SKIP_VARIANT)/5_3_functional_cells.txt
+ECO_IMAGE_OUT = build/images/eco_skip.png
+.PHONY: eco-image
+eco-image:
+	@test -f $(ECO_IMAGE_DB) && test -f $(ECO_IMAGE_CELLS) || { echo "eco-image: FAIL, no 1.1 database or cell list"; exit 1; }
+	@mkdir -p $(dir $(ECO_IMAGE_OUT))
+	@rm -f $(ECO_IMAGE_OUT)
+	@status=0; \
+	QT_QPA_PLATFORM=offscreen IMAGES_DB=$(ECO_IMAGE_DB) IMAGES_CELLS=$(ECO_IMAGE_CELLS) \
+	  IMAGES_OUT=$(ECO_IMAGE_OUT) IMAGES_RUN="run skip, commit $(IMAGES_COMMIT)" \
+	  timeout 600 openroad -gui -no_splash -no_init -threads 2 scripts/eco_image.tcl \
+	  > build/images/eco_image.log 2>&1 || status=$$?; \
+	grep '^layout_images:' build/images/eco_image.log || true; \
+	if [ $$status -ne 0 ] || grep -q '^layout_images: FAIL' build/images/eco_image.log || [ ! -s $(ECO_IMAGE_OUT) ]; then \
+	  echo "eco-image: FAIL, openroad status $$status, see build/images/eco_image.log"; exit 1; \
+	fi
