@@ -51,17 +51,20 @@ SIGNOFF_OUT = build/signoff/dardanelle_gbt
 FINAL_DB = build/flow/results/asap7/dardanelle_gbt/$(FLOW_VARIANT)/6_final.odb
 XCHECK_OUT ?= build/xcheck-final
 signoff: final
+	views=0; \
+	$(MAKE) views || views=1; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  || status=$$?; \
 	own=0; \
 	$(MAKE) own-checks || own=1; \
-	echo "signoff: 1.0 sign-off run exit $$status, own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
+	echo "signoff: 1.0 views $$([ $$views -eq 0 ] && echo pass || echo FAIL), sign-off run exit $$status," \
+	  "own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
 	skip=0; \
 	$(MAKE) skip-signoff || skip=1; \
-	echo "signoff: 1.0 $$([ $$status -eq 0 ] && [ $$own -eq 0 ] && echo pass || echo FAIL)," \
+	echo "signoff: 1.0 $$([ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ] && echo pass || echo FAIL)," \
 	  "1.1 $$([ $$skip -eq 0 ] && echo pass || echo FAIL)"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$skip -eq 0 ]
+	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$skip -eq 0 ]
 
 own-checks:
 	status=0; \

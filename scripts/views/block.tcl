@@ -24,6 +24,14 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 
+# Stop if another corner's cells are loaded too: with several corners in one session the
+# fast view was given the slow clock-to-output, which hides hold at the top.
+foreach library [get_libs *] {
+  if {[regexp {_(SS|TT|FF)_} [get_name $library] -> other] && $other ne $corner} {
+    error "[get_name $library] is loaded in the $corner session"
+  }
+}
+
 read_db $::env(VIEWS_DB)
 
 # parasitics

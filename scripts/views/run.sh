@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
 # Hand-off views of dardanelle_gbt and their own check, for scripts/views.mk:
-#   scripts/views/run.sh views|check|check-bad
+#   scripts/views/run.sh views|handoff|check|check-bad
 # The make variables arrive in the environment (VIEWS_*).
 set -euo pipefail
 
 action=$1
 out=$VIEWS_OUT
 work=$out/work
-spef_dir=$VIEWS_SPEF_DIR
+spef_dir=$out/spef
 name=dardanelle_gbt
-export VIEWS_WORK=$work VIEWS_LIBERTY=$work/liberty
+views_source="variant $VIEWS_VARIANT"
+[ -n "$VIEWS_RELEASE" ] && views_source="release $VIEWS_RELEASE (variant $VIEWS_VARIANT)"
+export VIEWS_WORK=$work VIEWS_LIBERTY=$work/liberty VIEWS_SPEF_DIR=$spef_dir VIEWS_SOURCE=$views_source
 
-# Sessions run in the background, two at a time, each on one thread.
+# committed to handoff/RELEASE, and the rest
+small=("$name.lef" "${name}_func_SS.lib" "${name}_func_FF.lib" "${name}_shift_SS.lib" "${name}_shift_FF.lib"
+       "${name}_func.sdc" "${name}_shift.sdc")
+large=("$name.gds" "$name.v" "$name.pg.v" spef/SS.spef spef/TT.spef spef/FF.spef)
+
+# Sessions run in the background, each on one thread, at most three at a time.
 pids=()
 labels=()
 start() {
@@ -78,9 +85,16 @@ model_check() {
 
 case $action in
 views)
-  need "$VIEWS_DB" "$VIEWS_GDS" "$spef_dir/SS.spef" "$spef_dir/TT.spef" "$spef_dir/FF.spef"
+  need "$VIEWS_DB" "$VIEWS_GDS"
   began=$(date +%s)
-  mkdir -p "$out" "$work/liberty" "$VIEWS_HANDOFF"
+
+  # An earlier build's views go first, so that a failed step leaves none of them to be
+  # compared with the committed ones.
+  for view in "${small[@]}" "${large[@]}" SHA256SUMS; do
+    rm -f "$out/$view"
+  done
+  rm -rf "$work"
+  mkdir -p "$work/liberty" "$spef_dir"
 
   # The clock gates' SE 'when' stops OpenSTA's clock in shift mode (scripts/views/block.tcl).
   platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -88,11 +102,14 @@ views)
     sed '/when : "(ENA) + (!ENA \* SE)";/d' "$library" > "$work/liberty/$(basename "$library")"
   done
 
-  # large views, copied
+  # parasitics, abstract and netlists
+  export VIEWS_LEF=$out/$name.lef VIEWS_NETLIST=$out/$name.v VIEWS_PG_NETLIST=$out/$name.pg.v
+  start extraction "$work/extract.log" openroad_session scripts/views/extract.tcl
+  start abstract "$work/abstract.log" openroad_session scripts/views/abstract.tcl
+  start netlist "$work/netlist.log" openroad_session scripts/views/netlist.tcl
+  finish
+  grep -h '^extract:\|^abstract:\|^netlist:' "$work/extract.log" "$work/abstract.log" "$work/netlist.log"
   cp "$VIEWS_GDS" "$out/$name.gds"
-  for corner in SS TT FF; do
-    cp "$spef_dir/$corner.spef" "$out/${name}_$corner.spef"
-  done
 
   # timing, one corner a session
   for mode in func shift; do
@@ -101,37 +118,35 @@ views)
     finish
     grep -h '^views:' "$work/${mode}_SS.log" "$work/${mode}_FF.log"
     tclsh scripts/views/top_sdc.tcl "$mode" "$work/${name}_${mode}_SS.notes" "$work/${name}_${mode}_FF.notes" \
-      "$out/${name}_$mode.sdc" "$VIEWS_VARIANT" "$VIEWS_COMMIT"
+      "$out/${name}_$mode.sdc" "$views_source"
   done
 
-  # abstract and netlists
-  export VIEWS_LEF=$out/$name.lef VIEWS_NETLIST=$out/$name.v VIEWS_PG_NETLIST=$out/$name.pg.v
-  start abstract "$work/abstract.log" openroad_session scripts/views/abstract.tcl
-  start netlist "$work/netlist.log" openroad_session scripts/views/netlist.tcl
-  finish
-  grep -h '^abstract:\|^netlist:' "$work/abstract.log" "$work/netlist.log"
+  (cd "$out" && sha256sum "${small[@]}" "${large[@]}" > SHA256SUMS)
+  echo "views: GDS $(grep " $name.gds\$" "$out/SHA256SUMS" | cut -c1-64) from $VIEWS_GDS"
+  echo "views: $(( ${#small[@]} + ${#large[@]} )) views of $views_source in $out, sums in $out/SHA256SUMS ($(( $(date +%s) - began )) s)"
+  ;;
 
-  # small text views for the repository
-  small=("$name.lef" "${name}_func_SS.lib" "${name}_func_FF.lib" "${name}_shift_SS.lib" "${name}_shift_FF.lib"
-         "${name}_func.sdc" "${name}_shift.sdc")
+handoff)
+  if [ -z "$VIEWS_RELEASE" ]; then
+    echo "$action: FAIL, variant $VIEWS_VARIANT belongs to no release"
+    exit 1
+  fi
+  need "${small[@]/#/$out/}"
+  mkdir -p "$VIEWS_HANDOFF"
   for view in "${small[@]}"; do
     cp "$out/$view" "$VIEWS_HANDOFF/$view"
   done
-
-  views=("${small[@]}" "$name.gds" "$name.v" "$name.pg.v" "${name}_SS.spef" "${name}_TT.spef" "${name}_FF.spef")
-  (cd "$out" && sha256sum "${views[@]}" > SHA256SUMS)
-  echo "views: GDS $(grep " $name.gds\$" "$out/SHA256SUMS" | cut -c1-64) from $VIEWS_GDS"
-  echo "views: ${#views[@]} views in $out, sums in $out/SHA256SUMS, ${#small[@]} copied to $VIEWS_HANDOFF/ ($(( $(date +%s) - began )) s)"
+  echo "handoff: ${#small[@]} views of $views_source copied from $out to $VIEWS_HANDOFF/"
   ;;
 
 check)
   need "$out/${name}_func_SS.lib" "$out/${name}_func_FF.lib" "$out/${name}_shift_SS.lib" "$out/${name}_shift_FF.lib" \
-    "$out/${name}_func.sdc" "$out/${name}_shift.sdc" "$out/$name.v" "$out/${name}_SS.spef" "$VIEWS_DB" "$spef_dir/SS.spef"
+    "$out/${name}_func.sdc" "$out/${name}_shift.sdc" "$out/$name.v" "$VIEWS_DB" "$spef_dir/SS.spef" "$spef_dir/FF.spef"
   began=$(date +%s)
   mkdir -p "$work/check"
   start "block func SS" "$work/check/block_func_SS.log" block_figures func SS
   start "netlist with SPEF" "$work/check/netlist.log" env VIEWS_CHECK_NETLIST="$out/$name.v" \
-    VIEWS_CHECK_SPEF="$out/${name}_SS.spef" VIEWS_CHECK_UNANNOTATED="$work/check/netlist.unannotated" \
+    VIEWS_CHECK_SPEF="$spef_dir/SS.spef" VIEWS_CHECK_UNANNOTATED="$work/check/netlist.unannotated" \
     sta -no_splash -exit scripts/views/check_netlist.tcl
   finish
   start "block func FF" "$work/check/block_func_FF.log" block_figures func FF
