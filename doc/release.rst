@@ -1,5 +1,5 @@
-Dardanelle-GBT release 1.0
-==========================
+Dardanelle-GBT release notes
+============================
 
 Dardanelle-GBT is the histogram-based boosted-tree training engine of the
 edge-analytics SoC, hardened as one flat ASAP7 block, ``dardanelle_gbt``, at
@@ -9,16 +9,64 @@ and reports the best split of both children to the chip's tree builder over the
 register ring. The block holds eight SRAM macros: a ``fakeregfile_128x64`` bank per
 lane and two ``fakeram7_256x256`` parent banks.
 
-Release 1.0 is the database that ``make signoff`` built on a clean checkout of
-commit 77f896e, from an empty build folder, in 56 minutes on 8 threads. The
-sign-off run ended ``SIGNOFF PASS dardanelle_gbt: 28 passed`` and every own check
-passed, and ``signoff run --release`` on the same database, with the lock and the
-recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt: 29 passed``
-(runs/release.rst). The RTL is that of the RTL freeze, commit da430a9, and
-the outline is the one frozen with it.
+The repository carries no release tags. Each release is named by the commit from
+which its sign-off run was made.
 
-Targets and measured figures
-----------------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Database
+     - ``ID[15:8]``
+   * - 1.0
+     - 77f896e5b93d0609fe30803cc4ff66c435bb63d0
+     - variant ``base``, built from rtl/
+     - 1
+   * - 1.1
+     - see Release 1.1 below
+     - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
+     - 2
+
+Release 1.1
+-----------
+
+Release 1.1 adds a skip mask for each side of a node pair, so that the tree
+builder can sample features per tree, per level or per node. ``CHILD_SKIP``
+(0x05) and ``SIBLING_SKIP`` (0x06) each hold one bit per feature in ``[5:0]``,
+and a set bit leaves every candidate of that feature out of that side's split
+search. Both are zero after a ring reset, so a builder that never writes them
+gets the search of 1.0. ``ID[15:8]`` reads 2, which is how software tells the
+releases apart. Lane updates, histograms, ``hout`` beats, totals, the scan
+schedule and every port are unchanged.
+
+The change is a functional ECO on the routed 1.0 database (runs/eco_skip.rst).
+The RTL, testbench, model and document changes are patches in eco/skip that
+``make`` applies to a copy under build/skip. The ECO script adds the new cells
+in free sites and moves no 1.0 cell. The release has its own sign-off
+configuration (signoff/dardanelle_gbt_skip.toml), with the same locked limits
+and a ``[frozen]`` table whose start is the 1.0 database.
+
+Release 1.0
+-----------
+
+Release 1.0 is the database that ``make signoff`` built on a clean checkout of
+commit 77f896e, from an empty build folder, in 56 minutes on 8 threads on the
+machine of that run. The sign-off run ended ``SIGNOFF PASS dardanelle_gbt: 28
+passed`` and every own check passed, and ``signoff run --release`` on the same
+database, with the lock and the recorded figures compared, ended ``SIGNOFF PASS
+dardanelle_gbt: 29 passed`` (runs/release.rst). The RTL is that of the RTL freeze,
+commit da430a9, and the outline is the one frozen with it.
+
+A rebuild of the same commit is not identical to the release database. Two
+clean rebuilds of 1.0 on machines of the same kind (one in 61 minutes, one in
+2 hours 33 minutes) both ended ``SIGNOFF PASS`` with setup +3.1 and +3.3 ps
+against the release run's +3.0 ps and wire lengths within 0.03% of it, but
+with GDS checksums of their own. The checksums below belong to the release run's
+database only.
+
+Targets and measured figures, 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from the release run (variant ``base``, commit 77f896e), at SS
 (0.63 V, 100 C) with 5% OCV and extracted parasitics unless the row names another
@@ -82,8 +130,8 @@ corner.
      - 90% lines and branches; 85% and 70% of mutants
      - 100% and 99.7%; 100% and 95%
 
-Hand-off views
---------------
+Hand-off views, 1.0
+~~~~~~~~~~~~~~~~~~~
 
 ``make views`` builds the views from the release database and the sign-off run's
 SPEF. The small text views are committed in handoff/, each with a header naming its

@@ -21,3 +21,6 @@ ecotry_3,ECO detailed route (stopped),,,,,,,,"guides only on the 80 changed nets
 ecotry_4,ECO detailed route,,,,,38,,,"and the tree's non-default rules taken off: 74 markers after iteration 0, 38 after 64; see eco_cells.rst"
 ecotry_5,ECO detailed route,3.0,0,7.3,,0,,,"and guides on the 9,905 nets within 5 um of a cell: 0 markers after four iterations, 43 nets changed; extracted hold +8.7 ps FF, +7.3 ps SS; see eco_cells.rst"
 ecov8,final (GDS),3.0,0,8.1,0,0,,,"the ECO stage's delay-cell steps with ECO_HOLD_TARGET=8 on the release's routed database: 15 cells, 15 nets rerouted; SIGNOFF PASS, 29 passed; not the release; see eco_cells.rst"
+clean1,sign-off,3.1,0,5.1,0,0,,,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean clone of b0bd4cb with an empty build folder: 3,684 s, SIGNOFF PASS dardanelle_gbt 29 passed, own checks pass; wire length 350,224 um, 72.06 mW; GDS checksum differs from the release run's"
+rebuild1222,sign-off,3.0,0,5.1,0,0,8141.5,,"1.0 rebuilt by make final from 2787ca2 on a replaced machine with an empty build folder (detailed route 70 min beside other jobs); sign-off 29 passed, rebuilt failed against the views committed before handoff/1.0 was regenerated from this database, then passed alone (--only lock,rebuilt); wire length 350,150 um, 72.05 mW; start database of release 1.1"
+skip_functional,functional ECO,,,,,,,,"eco/skip/functional.tcl on rebuild1222's 6_final.odb: 156 cells added, 34 register inputs rewired, no 1.0 cell moved; see eco_skip.rst"
