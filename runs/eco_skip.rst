@@ -81,3 +81,39 @@ again, keeps guides only on the changed nets and on the nets whose guides pass w
     [INFO FLW-0971] 156 new cells, 253 changed nets, 9067 nets with guides, 32 non-default rules taken off.
 
 The router's own counts are in the results below.
+
+.. list-table:: Router markers after each iteration of the ECO's detailed route
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Markers
+     - 1,351
+     - 251
+     - 226
+     - 66
+     - 1
+     - 1
+     - 0
+
+The route ended with no marker and every net routed, which the script checks before
+it places the fill again (the DRC report 5_3_functional_route_drc.rpt holds no
+violation). The total wire length went from 350,150 um to 352,738 um (+0.7%).
+Each iteration rips up the regions around its markers, so the count after
+iteration 0 (1,351) is the first pass of the 9,067 guided nets through the changed
+regions, not a count of faults left in the 1.0 wiring.
+
+Runtime
+-------
+
+The functional script took about a minute, the global route 5 minutes 21 seconds and
+the detailed route 34 minutes on 8 threads, beside a sign-off run of 1.0 on 6
+threads. The full 1.0 flow of run ``rebuild1222`` took 1 hour 58 minutes from
+synthesis to the final report, 70 minutes of it in the detailed route, with other
+jobs on the machine.
