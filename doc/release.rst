@@ -133,54 +133,64 @@ corner.
 Hand-off views, 1.0
 ~~~~~~~~~~~~~~~~~~~
 
-``make views`` builds the views from the release database and the sign-off run's
-SPEF. The small text views are committed in handoff/, each with a header naming its
-generator and the run. ``make views-check`` compares the Liberty views with the
-block's own timing on the same extracted database: 180 arcs of ``rec_``,
-``hin_``, ``hout_``, ``ring_`` and scan ports and both clocks, 35 in ``func`` and 55
-in ``shift`` at each of SS and FF, all within 0.0 ps of the block against a 2 ps
-tolerance. ``make views-check-bad`` passes only because that check fails on a
-model with one arc moved by 50 ps.
+``make views`` builds the views of a final database into build/views/VARIANT, from
+an extraction of its own (scripts/views/extract.tcl, the same rules and via
+resistances as the sign-off extraction), and ``make views-handoff`` copies the
+text views to handoff/1.0 (variant ``base``) or handoff/1.1 (variant ``skip``).
+Each Liberty view is written in a session with only its own corner loaded.
+``make signoff`` builds the views ahead of each sign-off run, whose ``rebuilt``
+check compares every committed view with the one just built (Liberty within 1% or
+0.5 ps). ``make views-check`` compares the Liberty views with the block's own
+timing on the same extracted database: 180 arcs of ``rec_``, ``hin_``, ``hout_``,
+``ring_`` and scan ports and both clocks, 35 in ``func`` and 55 in ``shift`` at
+each of SS and FF, all within 2 ps of the block. ``make views-check-bad`` passes
+only because that check fails on a model with one arc moved by 50 ps.
+
+The committed 1.0 views were rebuilt from the 1.0 database of run
+``rebuild1222``. They differ from the views of the release run only in their
+header lines, so every timing figure in them is the release run's. The GDS,
+netlists and SPEF are not committed, and their checksums belong to that run's
+database. The SPEF files carry a date line, so their checksums change with every
+build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - SHA-256 (release run)
+     - SHA-256 (run rebuild1222)
    * - GDS with fill
-     - build/views/dardanelle_gbt.gds
-     - ``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``
+     - build/views/base/dardanelle_gbt.gds
+     - ``76f9d72800313f375e993fdad1b3dd3c10c9d973d8a346e9d64c86d81252d34b``
    * - Abstract LEF
-     - handoff/dardanelle_gbt.lef
-     - ``539d7f006197df2458e792050be082d776422f30aa5ef69f4cf6be2bef05e747``
+     - handoff/1.0/dardanelle_gbt.lef
+     - ``829aee9a66d3a829f6f9e4c4969390e486936d69aad3c0f4881a5362f9320444``
    * - Liberty, func, SS
-     - handoff/dardanelle_gbt_func_SS.lib
-     - ``343c056c436f0e7903a40267785311a01873541d151ed0fcbaa861bcaabcd8ac``
+     - handoff/1.0/dardanelle_gbt_func_SS.lib
+     - ``cb51a4195d31899957a83902fe72033e87f623c18f63b9a5debd5c264d24b075``
    * - Liberty, func, FF
-     - handoff/dardanelle_gbt_func_FF.lib
-     - ``6cf593e2d68fd30c62347f37843cd88395f6b5a4c1212436c27e07231a19a476``
+     - handoff/1.0/dardanelle_gbt_func_FF.lib
+     - ``64791c81f83242d7828d6b59c28c5b529c7310a902c1b6d24330d6c46fe60fd4``
    * - Liberty, shift, SS
-     - handoff/dardanelle_gbt_shift_SS.lib
-     - ``b8985cc98130a141403c45c8002c917e80915eefd302f9dd684ed092e3f836c3``
+     - handoff/1.0/dardanelle_gbt_shift_SS.lib
+     - ``17302365763902164ce44ce3a8dfd6df745dce9c4cf5fa17c4ff2ea468ff7eb0``
    * - Liberty, shift, FF
-     - handoff/dardanelle_gbt_shift_FF.lib
-     - ``83c4850628faad40d99bcd692fe380a30181c12e52691262819d72cc3b16873c``
+     - handoff/1.0/dardanelle_gbt_shift_FF.lib
+     - ``fe3da6c02d3e1e24c117e284391dff24c1dfa8ba5175572ce542593d9d339c50``
    * - SDC for the top, func
-     - handoff/dardanelle_gbt_func.sdc
-     - ``5d0a0d99c6d5960661a0b836451dc66a13ca7786c21f08e10fa0063c774e9099``
+     - handoff/1.0/dardanelle_gbt_func.sdc
+     - ``c4a2357c0e4207b39fded814cb2681acf424184bda154fc050c9ebefecec7282``
    * - SDC for the top, shift
-     - handoff/dardanelle_gbt_shift.sdc
-     - ``5b721de8bb2f3b7612c3a07afe234fe030cf584c90970be9c4bde2c152ea167d``
+     - handoff/1.0/dardanelle_gbt_shift.sdc
+     - ``9524182e59ea09ec6f04e162a5e0bf95017cf574c98e7a8acdda9b8a63bc05d2``
    * - Netlist
-     - build/views/dardanelle_gbt.v
-     - ``2cdf0350e6bb91ea504354ec3552c6b2265723c6052b3d7131f3c555958659cf``
+     - build/views/base/dardanelle_gbt.v
+     - ``bbc24d3bdbce22d90dfdee1eb974f7ae125cebcdb7761434723e2d3595a0e191``
    * - Netlist with physical cells and supplies
-     - build/views/dardanelle_gbt.pg.v
-     - ``849f06ae44960e5d993a2efba633788e3b207afd5ea71e667c983ad47c4c40b5``
-   * - SPEF, SS, TT and FF (one extraction)
-     - build/views/dardanelle_gbt_SS.spef
-     - ``2d330261a03a302b890eefb9f4f2a307f7adc24c96aca5616644883bcb96dd43``
+     - build/views/base/dardanelle_gbt.pg.v
+     - ``7e03dfe8881076a21c90ca7c000f889901d834289c4dce0e80f30b7c77304030``
+
+The release run's own GDS had SHA-256 ``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``.
 
 The Liberty views carry each arc late and early, set for a 5% cell derate on the
 instance at the top, and must be timed with propagated clocks. Without a driver on

@@ -95,7 +95,7 @@ where they are missing.
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | every stage, the whole sign-off and the project's own checks; fails when either fails |
 | `make own-checks` | scan shift on every chain, port-register clocks, floorplan, layers, utilization and SLVT share, four-state reset |
-| `make views` | the hand-off views from the final database and sign-off's SPEF, into build/views and handoff/ |
+| `make views`, `make views-handoff` | the hand-off views of a variant (`FLOW_VARIANT=base` for 1.0, `skip` for 1.1) from its final database and its own extraction, into build/views/VARIANT; the second copies the text views to handoff/1.0 or handoff/1.1 |
 | `make views-check`, `make views-check-bad` | the Liberty views against the block's own timing; the second passes only if the check fails on a wrong model |
 | `make accumulate-paths`, `make accumulate-paths-bad` | each lane's accumulate and bypass paths at SS, and every exception of both modes against them |
 | `make timing-record` | clock insertion and skew by group, hold cells by cause, worst setup paths by class |
@@ -104,7 +104,7 @@ where they are missing.
 | `make layout-images` | the four layout pictures of runs/ |
 | `make pin-map` | the pin table of the integration notes |
 
-A release is built with `make signoff` then `make views`, in one checkout.
+`make skip-final`, `make skip-bench`, `make skip-ci-function` and `make skip-signoff` build and check release 1.1 (eco/skip.mk). `make signoff` builds each release's views ahead of its sign-off run, so new views are built with `make views`, copied with `make views-handoff` and committed before a release run.
 
 `.ci/run` runs the model tests, the unit benches, the function checks, the
 flow through placement with its checks, and the early sign-off. Its last line
