@@ -117,3 +117,75 @@ the detailed route 34 minutes on 8 threads, beside a sign-off run of 1.0 on 6
 threads. The full 1.0 flow of run ``rebuild1222`` took 1 hour 58 minutes from
 synthesis to the final report, 70 minutes of it in the detailed route, with other
 jobs on the machine.
+
+Sign-off
+--------
+
+``signoff run signoff/dardanelle_gbt_skip.toml`` on the 1.1 final database ended
+``SIGNOFF FAIL dardanelle_gbt_skip: 29 passed; failed: rebuilt, record``. Every
+check of the design passed, ``frozen`` among them (5 of 5, ports, placement, pins,
+pin order and outline against the 1.0 final database), with these figures:
+cells_added 156, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted
+385. ``equiv`` compared the ECO's netlist with the patched RTL's own synthesis.
+The two failures are not faults of the layout. ``rebuilt`` ran before
+handoff/1.1 existed, and passed 7 of 7 once the 1.1 views were committed
+(``--only lock,rebuilt``). ``record`` needs a row of dardanelle_gbt_skip in
+runs/signoff.csv, which only a run with ``--record`` writes, and that run, the
+``--release`` run and the port-register clock check on this database were not
+made. The own checks made on it pass: scan shift through all nine chains (8,839
+flops, 24 more than 1.0), the floorplan, layer, utilization and SLVT checks
+(``make flow-check`` against the 1.0 floorplan), and the four-state reset check on
+its netlist.
+
+.. list-table:: Worst slack in ps, sign-off, 1.0 (run rebuild1222) and 1.1
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - SS 1.0
+     - SS 1.1
+     - TT 1.0
+     - TT 1.1
+     - FF 1.0
+     - FF 1.1
+   * - setup
+     - func
+     - 3.0
+     - 3.1
+     - 111.0
+     - 109.5
+     - 162.9
+     - 163.1
+   * - hold
+     - func
+     - 5.8
+     - 5.9
+     - 8.3
+     - 8.4
+     - 5.1
+     - 5.1
+   * - setup
+     - shift
+     - 658.6
+     - 658.5
+     - 747.5
+     - 747.5
+     - 797.0
+     - 796.9
+   * - hold
+     - shift
+     - 5.8
+     - 5.9
+     - 8.3
+     - 8.4
+     - 5.1
+     - 5.1
+
+Other figures, 1.0 against 1.1: synthesized cells 53,786 and 54,234, cell area
+8,141.5 and 8,163.2 um2, wire length 350,150 and 352,740 um, power 72.05 and
+72.08 mW. The ECO stage after the route found nothing to mend (no swap, no delay
+cell).
+
+The picture runs/eco_skip.png (``make eco-image``) shows the 97 x 53 um window
+that holds the new cells, but the wires on M2 to M4 cover the cell colours at
+that scale, so it does not yet show the cells clearly.

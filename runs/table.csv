@@ -25,3 +25,4 @@ clean1,sign-off,3.1,0,5.1,0,0,,,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a cl
 rebuild1222,sign-off,3.0,0,5.1,0,0,8141.5,,"1.0 rebuilt by make final from 2787ca2 on a replaced machine with an empty build folder (detailed route 70 min beside other jobs); sign-off 29 passed, rebuilt failed against the views committed before handoff/1.0 was regenerated from this database, then passed alone (--only lock,rebuilt); wire length 350,150 um, 72.05 mW; start database of release 1.1"
 skip_functional,functional ECO,,,,,,,,"eco/skip/functional.tcl on rebuild1222's 6_final.odb: 156 cells added, 34 register inputs rewired, no 1.0 cell moved; see eco_skip.rst"
 skip_route,ECO detailed route,,,,,0,,,"flow/eco_route.tcl on skip_functional: 156 new cells, 253 changed nets, 9,067 nets with guides, 32 non-default rules off; markers 1,351, 251, 226, 66, 1, 1, 0 over seven iterations, 34 min on 8 threads; wire length 352,738 um; see eco_skip.rst"
+skip_final,sign-off,3.1,0,5.1,0,0,8163.2,,"1.1 after the ECO and final stages: 29 passed, frozen 5 of 5 (cells moved 0, added 156, nets rerouted 385); failed rebuilt (views not yet committed, then passed alone) and record (no row yet); see eco_skip.rst"
