@@ -37,21 +37,15 @@ foreach name $names {
   set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
 }
 
-# view: cells and M1 to M4 wires around the new cells, a strip below for the legend
+# view: cells only, since the wires over the region hide them; new cells highlighted by
+# unit, a strip below for the legend
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Rulers" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible true
-set layer_colours {M2 #4a7dff M3 #40e040 M4 #e8e8e8}
-foreach {layer colour} $layer_colours {
-  gui::set_display_controls "Layers/$layer" visible true
-  gui::set_display_controls "Layers/$layer" color $colour
-}
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
 
 set width 1800
 set margin 4
@@ -67,11 +61,6 @@ foreach {unit entry} $groups {
   lassign $entry group colour text
   add_label -position [list [expr {$x + $index * 450 * $scale}] [expr {$y - 30 * $scale}]] \
     -anchor "left center" -color $colour -size 16 "\u25a0 new cells, $text ([dict get $counts $unit])"
-  incr index
-}
-foreach {layer colour} $layer_colours {
-  add_label -position [list [expr {$x + $index * 450 * $scale}] [expr {$y - 30 * $scale}]] \
-    -anchor "left center" -color $colour -size 16 "\u25a0 $layer"
   incr index
 }
 set ruler_x [expr {[lindex $area 2] - 20 - 80 * $scale}]

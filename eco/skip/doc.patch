@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst	2026-12-22 15:29:39.114252725 +0000
-+++ b/doc/interface.rst	2026-12-22 17:09:07.559726478 +0000
++++ b/doc/interface.rst	2026-12-22 20:37:34.103039760 +0000
 @@ -246,7 +246,7 @@
     * - 0x00
       - ``ID``
@@ -35,38 +35,54 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  write to a read-only register (``ID`` and 0x10 to 0x17) is refused. A write to
  ``STATUS`` is always accepted and echoed, and only its bit 3 clears anything.
  ``CONTROL[0]`` reads as the station's own request. Bits of a split register
-@@ -308,8 +317,8 @@
+@@ -308,9 +317,9 @@
  zero throughout, as is its gain register.
  
  A write to ``CONTROL`` with bit 0 set starts a node with the build side and
 -root flag of that same write and the values held in ``COUNT``, ``LAMBDA`` and
 -``MIN_HESSIAN``. A write to ``CONTROL`` with bit 0 clear only stores bits 1
+-and 2.
 +root flag of that same write and the values held in ``COUNT``, ``LAMBDA``,
-+``MIN_HESSIAN``, ``CHILD_SKIP`` and ``SIBLING_SKIP``. A write to ``CONTROL`` with bit 0 clear only stores bits 1
- and 2.
++``MIN_HESSIAN``, ``CHILD_SKIP`` and ``SIBLING_SKIP``. A write to ``CONTROL``
++with bit 0 clear only stores bits 1 and 2.
  
  A write to ``COUNT`` above 65,536 is refused. A write to ``LAMBDA`` is
-@@ -367,7 +376,8 @@
+ refused unless the value is +0 or a positive number from 2^-24 up to but not
+@@ -367,10 +376,11 @@
  which the station keeps stable while ``busy`` is set.
  
  A start or a configuration write (``CONTROL``, ``COUNT``, ``LAMBDA``,
 -``MIN_HESSIAN``) is refused while ``busy`` is set. A start is also refused
-+``MIN_HESSIAN``, ``CHILD_SKIP``, ``SIBLING_SKIP``) is refused while ``busy`` is
-+set. A start is also refused
- while ``ready`` is clear. Because ``busy`` includes the station's own request,
- a status read in any cycle after an accepted start shows ``busy``, and a
- second start is refused, even before the core has seen the first.
-@@ -448,16 +458,28 @@
+-while ``ready`` is clear. Because ``busy`` includes the station's own request,
+-a status read in any cycle after an accepted start shows ``busy``, and a
+-second start is refused, even before the core has seen the first.
++``MIN_HESSIAN``, ``CHILD_SKIP``, ``SIBLING_SKIP``) is refused while ``busy``
++is set. A start is also refused while ``ready`` is clear. Because ``busy``
++includes the station's own request, a status read in any cycle after an
++accepted start shows ``busy``, and a second start is refused, even before the
++core has seen the first.
+ 
+ At the end of a node, once the last candidate has left the gain pipeline, the
+ core raises its acknowledge. When the station sees it, the station copies the
+@@ -446,18 +456,30 @@
+    gain = GL^2 / (HL + lambda) + GR^2 / (HR + lambda)
+ 
  in binary32. Each integer is converted to binary32, and every conversion,
- square, addition and division rounds to nearest even. A candidate is
- excluded when ``HL`` or ``HR`` is below ``MIN_HESSIAN`` (unsigned compare),
+-square, addition and division rounds to nearest even. A candidate is
+-excluded when ``HL`` or ``HR`` is below ``MIN_HESSIAN`` (unsigned compare),
 -or when its gain is NaN. A side with zero Hessian is allowed when
-+when its gain is NaN, or when bit f of the side's skip register is set
-+(``CHILD_SKIP`` for the child, ``SIBLING_SKIP`` for the sibling). A side with zero Hessian is allowed when
- ``MIN_HESSIAN`` is 0. Its quotient is then 0/lambda, or infinity for a
- nonzero gradient sum with lambda 0, and 0/0 gives NaN and excludes the
- candidate. Set ``MIN_HESSIAN`` to 1 or more to keep both sides of every
- split weighted.
+-``MIN_HESSIAN`` is 0. Its quotient is then 0/lambda, or infinity for a
+-nonzero gradient sum with lambda 0, and 0/0 gives NaN and excludes the
+-candidate. Set ``MIN_HESSIAN`` to 1 or more to keep both sides of every
+-split weighted.
++square, addition and division rounds to nearest even. A candidate is excluded
++when ``HL`` or ``HR`` is below ``MIN_HESSIAN`` (unsigned compare), when its
++gain is NaN, or when bit f of the side's skip register is set (``CHILD_SKIP``
++for the child, ``SIBLING_SKIP`` for the sibling). A side with zero Hessian is
++allowed when ``MIN_HESSIAN`` is 0. Its quotient is then 0/lambda, or infinity
++for a nonzero gradient sum with lambda 0, and 0/0 gives NaN and excludes the
++candidate. Set ``MIN_HESSIAN`` to 1 or more to keep both sides of every split
++weighted.
  
  The best split of a side has the greatest gain. On equal gains the lower
 -feature wins, and on equal gain and feature the lower bin. A side with no
@@ -91,7 +107,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ------
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst	2026-12-22 15:29:39.114488021 +0000
-+++ b/doc/specification.rst	2026-12-22 17:09:07.560368427 +0000
++++ b/doc/specification.rst	2026-12-22 20:37:34.103911080 +0000
 @@ -114,7 +114,8 @@
  seen the request low since its last reset. A start that arrives during the
  lane clear therefore waits rather than being lost, and a request left over
@@ -102,17 +118,28 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The node's records are accepted up to its count. The ingress sums the
  matching records into the child totals and the others into the sibling totals,
-@@ -165,7 +166,8 @@
+@@ -165,13 +166,13 @@
  the final addition.
  
  A candidate is excluded only when ``HL`` or ``HR`` is below the minimum child
 -Hessian, or when its gain is NaN. A side with zero Hessian is a legal side
-+Hessian, when its gain is NaN, or when its feature is skipped on its side
-+(see `Feature skip`_). A side with zero Hessian is a legal side
- when the minimum is 0. For example, with a minimum of 0 and lambda 1, bin 0
- holding one record of G = 1000 and H = 0, and bin 1 holding G = -1000 and
- H = 9, the candidate at bin 0 gains 1,000,000/1 + 1,000,000/10 = 1,100,000
-@@ -187,6 +189,31 @@
+-when the minimum is 0. For example, with a minimum of 0 and lambda 1, bin 0
+-holding one record of G = 1000 and H = 0, and bin 1 holding G = -1000 and
+-H = 9, the candidate at bin 0 gains 1,000,000/1 + 1,000,000/10 = 1,100,000
+-and is reported. With lambda 0, a side with zero Hessian and a nonzero
+-gradient gives an infinite gain, and a side with both zero gives NaN and is
+-excluded.
++Hessian, when its gain is NaN, or when its feature is skipped on its side (see
++`Feature skip`_). A side with zero Hessian is a legal side when the minimum is
++0. For example, with a minimum of 0 and lambda 1, bin 0 holding one record of
++G = 1000 and H = 0, and bin 1 holding G = -1000 and H = 9, the candidate at
++bin 0 gains 1,000,000/1 + 1,000,000/10 = 1,100,000 and is reported. With
++lambda 0, a side with zero Hessian and a nonzero gradient gives an infinite
++gain, and a side with both zero gives NaN and is excluded.
+ 
+ Lambda is limited to +0 and to positive values from 2^-24 up to but not
+ including 2^24, and the ring station refuses others. Every numerator is then
+@@ -187,6 +188,31 @@
  operations are IEEE-754 with round to nearest even, and it is the arbiter for
  every special value.
  
@@ -144,7 +171,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Clocks, resets and modes
  ------------------------
  
-@@ -361,6 +388,12 @@
+@@ -361,6 +387,12 @@
  self-checking testbench (tb/dardanelle_gbt_tb.sv) is written from this
  document and the interface document. Its runs are listed with the review
  findings that they cover in the design review document, and the runs that

@@ -70,7 +70,7 @@ diff -ruN a/model/gbt_model.py b/model/gbt_model.py
                          parent_error)
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-22 15:29:39.113646805 +0000
-+++ b/model/make_cases.py	2026-12-22 15:43:22.915750031 +0000
++++ b/model/make_cases.py	2026-12-22 20:17:57.825742351 +0000
 @@ -2,6 +2,7 @@
  """Writes the testbench's stimulus and expected files into tests/cases/."""
  
@@ -221,7 +221,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    result = case.nodes[k5][3]
 +    assert result.child_split.found and result.child_split.feature != plain.child_split.feature
 +
-+    # k6 before a ring reset, k7 after it with the masks of reset
++    # k6 before a ring reset, and k7 after it with both masks back at zero
 +    records = pair(600, odd_strong, even_strong, 1)
 +    k6 = case.node(records, side=1, child_skip=odd, sibling_skip=even,
 +                   parent=case.parent_of(records))
