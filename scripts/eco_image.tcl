@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # new cells by unit
-set groups {ring {0 #ff40ff "ring station"} sequencer {2 #40a0ff "sequencer"} scanner {1 #ffa500 "scanner"}}
+# legend colours are those of the GUI's highlight groups 0, 1 and 2
+set groups {ring {0 #00ff00 "ring station"} sequencer {2 #00ffff "sequencer"} scanner {1 #ffff00 "scanner"}}
 set channel [open $::env(IMAGES_CELLS)]
 set names [split [string trim [read $channel]] \n]
 close $channel
@@ -37,13 +38,15 @@ foreach name $names {
   set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
 }
 
-# view: cells only, since the wires over the region hide them; new cells highlighted by
-# unit, a strip below for the legend
+# view: the new cells highlighted by unit; the 1.0 logic cells and all wires hidden, since
+# at this scale they cover the highlights; tap cells, macro outlines and a few physical
+# cells stay as landmarks; a strip below for the legend
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Rulers" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 
