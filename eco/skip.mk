@@ -84,6 +84,8 @@ skip-signoff: skip-src skip-synth skip-final
 ECO_IMAGE_DB = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SKIP_VARIANT)/6_final.odb
 ECO_IMAGE_CELLS = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SKIP_VARIANT)/5_3_functional_cells.txt
 ECO_IMAGE_OUT = build/images/eco_skip.png
+# the run named on the picture (runs/table.csv)
+ECO_IMAGE_RUN ?= $(SKIP_VARIANT)
 .PHONY: eco-image
 eco-image:
 	@test -f $(ECO_IMAGE_DB) && test -f $(ECO_IMAGE_CELLS) || { echo "eco-image: FAIL, no 1.1 database or cell list"; exit 1; }
@@ -91,7 +93,7 @@ eco-image:
 	@rm -f $(ECO_IMAGE_OUT)
 	@status=0; \
 	QT_QPA_PLATFORM=offscreen IMAGES_DB=$(ECO_IMAGE_DB) IMAGES_CELLS=$(ECO_IMAGE_CELLS) \
-	  IMAGES_OUT=$(ECO_IMAGE_OUT) IMAGES_RUN="run skip, commit $(IMAGES_COMMIT)" \
+	  IMAGES_OUT=$(ECO_IMAGE_OUT) IMAGES_RUN="run $(ECO_IMAGE_RUN), commit $(IMAGES_COMMIT)" \
 	  timeout 600 openroad -gui -no_splash -no_init -threads 2 scripts/eco_image.tcl \
 	  > build/images/eco_image.log 2>&1 || status=$$?; \
 	grep '^layout_images:' build/images/eco_image.log || true; \
