@@ -24,17 +24,14 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dardanelle_gbt/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # FLOW_EXTRA_VARS passes further settings to the flow for one run, and counts in the stamps.
-# Every OpenROAD session of the flow runs through flow/openroad.sh (fixed address space).
 ORFS_VARS = DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk PROJECT_ROOT=$(FLOW_ROOT) \
-  OPENROAD_EXE=$(FLOW_ROOT)/flow/openroad.sh \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(FLOW_RTL)" $(FLOW_EXTRA_VARS)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 ORFS = cd $(FLOW_ROOT) && $(ORFS_MAKE)
 
 # inputs of each stage besides the previous stamp
-SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/constraints/*) $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/openroad.sh
+SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/constraints/*) $(FLOW_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)

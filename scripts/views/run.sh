@@ -42,7 +42,7 @@ finish() {
   return $failed
 }
 openroad_session() {
-  flow/openroad.sh -no_splash -no_init -threads 1 -exit "$1"
+  openroad -no_splash -no_init -threads 1 -exit "$1"
 }
 need() {
   local file
@@ -56,7 +56,7 @@ need() {
 
 model() {
   env VIEWS_MODE=$1 VIEWS_CORNER=$2 VIEWS_SPEF=$spef_dir/$2.spef VIEWS_LIB=$out/${name}_$1_$2.lib \
-    flow/openroad.sh -no_splash -no_init -threads 1 -exit scripts/views/timing_model.tcl
+    openroad -no_splash -no_init -threads 1 -exit scripts/views/timing_model.tcl
 }
 
 block_figures() {
@@ -66,7 +66,7 @@ block_figures() {
   [ "$1" = shift ] && outputs="$outputs $VIEWS_CHECK_SHIFT_OUTPUTS"
   env VIEWS_MODE=$1 VIEWS_CORNER=$2 VIEWS_SPEF=$spef_dir/$2.spef VIEWS_CHECK_INPUTS="$inputs" \
     VIEWS_CHECK_OUTPUTS="$outputs" VIEWS_CHECK_FIGURES=$work/check/$1_$2.figures \
-    flow/openroad.sh -no_splash -no_init -threads 1 -exit scripts/views/check_block.tcl
+    openroad -no_splash -no_init -threads 1 -exit scripts/views/check_block.tcl
 }
 
 # model_check MODE CORNER LIBRARY LABEL: prints the arcs; fails without its last line
