@@ -24,7 +24,7 @@ which its sign-off run was made.
      - variant ``base``, built from rtl/
      - 1
    * - 1.1
-     - see Release 1.1 below
+     - 1787ec967878b51b390734f563efcd2625028a3f
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
 
@@ -46,6 +46,91 @@ The RTL, testbench, model and document changes are patches in eco/skip that
 in free sites and moves no 1.0 cell. The release has its own sign-off
 configuration (signoff/dardanelle_gbt_skip.toml), with the same locked limits
 and a ``[frozen]`` table whose start is the 1.0 database.
+
+Release 1.1 is the database of run ``skip1223``. The machine of the 1.0 release
+run was replaced, so ``make final`` first rebuilt 1.0 from a clean clone of
+commit ccf8c45 with an empty build folder (run ``rebuild1223``), and ``make
+skip-final`` made the ECO on that database: 156 cells added, 34 register inputs
+rewired, no 1.0 cell moved, resized or removed. The flow's inputs are the same
+at 1787ec9. ``signoff run signoff/dardanelle_gbt_skip.toml --release`` from
+commit 1787ec9, with the lock and the recorded figures compared, ended
+``SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna,
+levels, faults``. ``frozen`` passed against rebuild1223's final database with
+cells_moved 0 and 401 nets rerouted. runs/eco_skip.rst has the netlist change,
+the route, the runtime and the slack of both releases.
+
+Targets and measured figures, 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the 1.1 release run (run skip1223, commit 1787ec9) at SS (0.63 V, 100 C)
+with 5% OCV and extracted parasitics unless the row names another corner. The
+1.0 column is the sign-off of run rebuild1223, the ECO's start database (``SIGNOFF
+PASS dardanelle_gbt: 30 passed``); the 1.0 release run's own figures are in the
+next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.0, run rebuild1223
+     - 1.1, run skip1223
+   * - Core clock, setup
+     - 937.5 ps, 28 ps uncertainty
+     - +3.1 ps
+     - +3.9 ps
+   * - Hold at SS, TT and FF
+     - 8 ps uncertainty, no miss
+     - +5.1 ps at FF, +5.8 ps at SS
+     - +5.1 ps at FF, +5.9 ps at SS
+   * - Setup in shift
+     - 10 ns
+     - +657.8 ps
+     - +657.8 ps
+   * - Records per cycle
+     - one, no stall
+     - ``record_stalls`` 0
+     - ``record_stalls`` 0
+   * - Node-pair scan
+     - 2 x 6 x 128 = 1,536 cycles
+     - 1,543 cycles
+     - 1,543 cycles, with masks set too (``skip_masks``)
+   * - Layout kept
+     - no 1.0 cell moved
+     - (start database)
+     - cells_moved 0, removed 0, resized 0; 156 added
+   * - Cells
+     - about 50,000
+     - 53,786 synthesized, 55,262 placed
+     - 54,234 synthesized, 55,418 placed
+   * - Utilization, routed
+     -
+     - 55.23%
+     - 55.31%
+   * - Wire length
+     -
+     - 350,257 um
+     - 352,841 um
+   * - Power, workload, TT
+     -
+     - 72.06 mW
+     - 72.09 mW
+   * - Clock slew
+     - 60 ps at TT
+     - 33.3 ps
+     - 33.3 ps
+   * - Static IR drop, TT
+     - 3% per rail
+     - 2.66%
+     - 2.66%
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+   * - Coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100% and 99.7%; 100% and 95%
+     - 100% and 99.7%; 100% and 95%
 
 Release 1.0
 -----------
@@ -130,8 +215,8 @@ corner.
      - 90% lines and branches; 85% and 70% of mutants
      - 100% and 99.7%; 100% and 95%
 
-Hand-off views, 1.0
-~~~~~~~~~~~~~~~~~~~
+Hand-off views
+--------------
 
 ``make views`` builds the views of a final database into build/views/VARIANT, from
 an extraction of its own (scripts/views/extract.tcl, the same rules and via
@@ -143,64 +228,117 @@ check compares every committed view with the one just built (Liberty within 1% o
 0.5 ps). ``make views-check`` compares the Liberty views with the block's own
 timing on the same extracted database: 180 arcs of ``rec_``, ``hin_``, ``hout_``,
 ``ring_`` and scan ports and both clocks, 35 in ``func`` and 55 in ``shift`` at
-each of SS and FF, all within 2 ps of the block. ``make views-check-bad`` passes
-only because that check fails on a model with one arc moved by 50 ps.
+each of SS and FF. On the committed views of both releases (runs rebuild1223 and
+skip1223) all 180 lie within 2 ps of the block.
+``make views-check-bad`` passes only because that check fails on a model with one
+arc moved by 50 ps.
 
-The committed 1.0 views were rebuilt from the 1.0 database of run
-``rebuild1222``. They differ from the views of the release run only in their
-header lines, so every timing figure in them is the release run's. The GDS,
-netlists and SPEF are not committed, and their checksums belong to that run's
-database. The SPEF files carry a date line, so their checksums change with every
-build.
+The committed views of both releases were built on the present machine: those of
+1.0 from run ``rebuild1223``, those of 1.1 from run ``skip1223``, the 1.1 release
+database. Views built from the 1.0 release run's database, and later from run
+``rebuild1222``, differed from these by up to 0.6 ps in some Liberty arcs and by
+under 2 ps in clock insertion, since each machine's route came out slightly
+differently; the abstract LEF is the same. The 1.0 views therefore carry the
+timing of run rebuild1223, whose sign-off figures are in the 1.1 table above,
+not that of the 1.0 release run. The GDS, netlists and SPEF are not committed,
+and their checksums belong to the named run's database. The SPEF files carry a
+date line, so their checksums change with every build.
 
-.. list-table::
+.. list-table:: Views of release 1.1, run skip1223
    :header-rows: 1
 
    * - View
      - File
-     - SHA-256 (run rebuild1222)
+     - SHA-256
+   * - GDS with fill
+     - build/views/skip/dardanelle_gbt.gds
+     - ``9865692a4ffab718a523a19c8ec9c331d7cca5315ba4cbf87ac2c5b60c240406``
+   * - Abstract LEF
+     - handoff/1.1/dardanelle_gbt.lef
+     - ``92c58d316385b1d246bb50d934dcaf84c41dded4b6e681417d7f6a0bdf6948e0``
+   * - Liberty, func, SS
+     - handoff/1.1/dardanelle_gbt_func_SS.lib
+     - ``bdede51eda9049b949cd951a4fbb16057cc61437088269647ed6d58f91332bc9``
+   * - Liberty, func, FF
+     - handoff/1.1/dardanelle_gbt_func_FF.lib
+     - ``10a187264d3a7834a02cbd333eed21c41c575349485fe6e3ba7fd5fbe089e76a``
+   * - Liberty, shift, SS
+     - handoff/1.1/dardanelle_gbt_shift_SS.lib
+     - ``f33845e515a4194534555cdc3fdebb0d411fef5ee62625db259b2d842e6fbdb3``
+   * - Liberty, shift, FF
+     - handoff/1.1/dardanelle_gbt_shift_FF.lib
+     - ``043bd99b5f221b36cb587bcb5bbb3b938c3fb8bfb9475d22a41dfa1c10d49522``
+   * - SDC for the top, func
+     - handoff/1.1/dardanelle_gbt_func.sdc
+     - ``f00f4653702fb0069f34cb9512979623856dbacc758f699a9a42909fd88d5b4b``
+   * - SDC for the top, shift
+     - handoff/1.1/dardanelle_gbt_shift.sdc
+     - ``a55d1fba61aa2da93109e55ef87754ed6749cb80b16ef8c458c64f6ec2fb1036``
+   * - Netlist
+     - build/views/skip/dardanelle_gbt.v
+     - ``43e1f2e6dcedf242b77466d623215349b5301c6ec803a776383ccb070d9a8a59``
+   * - Netlist with physical cells and supplies
+     - build/views/skip/dardanelle_gbt.pg.v
+     - ``963ffb6744ef06bdd0339fb043377a1033d109dbb41f0fd25aa921939b2f7be0``
+
+.. list-table:: Views of release 1.0, run rebuild1223
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
    * - GDS with fill
      - build/views/base/dardanelle_gbt.gds
-     - ``76f9d72800313f375e993fdad1b3dd3c10c9d973d8a346e9d64c86d81252d34b``
+     - ``6b07befcc5c2744932b3a30503f46431ea73a86dd3b6d7d6a83696bed2295c9d``
    * - Abstract LEF
      - handoff/1.0/dardanelle_gbt.lef
      - ``829aee9a66d3a829f6f9e4c4969390e486936d69aad3c0f4881a5362f9320444``
    * - Liberty, func, SS
      - handoff/1.0/dardanelle_gbt_func_SS.lib
-     - ``cb51a4195d31899957a83902fe72033e87f623c18f63b9a5debd5c264d24b075``
+     - ``aa558bb8f3a52ae812b3a97485553c474a14152c6e3f4272fb37bf059d781359``
    * - Liberty, func, FF
      - handoff/1.0/dardanelle_gbt_func_FF.lib
-     - ``64791c81f83242d7828d6b59c28c5b529c7310a902c1b6d24330d6c46fe60fd4``
+     - ``441983c8c16963edc8b058d0eafdb97087e0cc617c90ec32834b9c7df855c960``
    * - Liberty, shift, SS
      - handoff/1.0/dardanelle_gbt_shift_SS.lib
-     - ``17302365763902164ce44ce3a8dfd6df745dce9c4cf5fa17c4ff2ea468ff7eb0``
+     - ``24da40fbc394ae74ca11bea01a2c3decacd643700a8510d6acc2ad5a5e18343b``
    * - Liberty, shift, FF
      - handoff/1.0/dardanelle_gbt_shift_FF.lib
-     - ``fe3da6c02d3e1e24c117e284391dff24c1dfa8ba5175572ce542593d9d339c50``
+     - ``9b6b2132bcb57a1ab2445c4a6a0600d995db943bc625694cf40b1874e1a57925``
    * - SDC for the top, func
      - handoff/1.0/dardanelle_gbt_func.sdc
-     - ``c4a2357c0e4207b39fded814cb2681acf424184bda154fc050c9ebefecec7282``
+     - ``9f9de52727f1a4ad351b03af84775578edb67b35f9a7da54898fef5902daee32``
    * - SDC for the top, shift
      - handoff/1.0/dardanelle_gbt_shift.sdc
-     - ``9524182e59ea09ec6f04e162a5e0bf95017cf574c98e7a8acdda9b8a63bc05d2``
+     - ``e5991b9ac15f2f2aa9f47d73fff87e877bf77b85fceabb58f0a02e6a3087e8b8``
    * - Netlist
      - build/views/base/dardanelle_gbt.v
-     - ``bbc24d3bdbce22d90dfdee1eb974f7ae125cebcdb7761434723e2d3595a0e191``
+     - ``faed765c3dc4c4dd8d5e09e430c275ad3b622a44dc333c0213f8eab62d289fc5``
    * - Netlist with physical cells and supplies
      - build/views/base/dardanelle_gbt.pg.v
-     - ``7e03dfe8881076a21c90ca7c000f889901d834289c4dce0e80f30b7c77304030``
+     - ``3db9ca22552dc1b111324c437eb133ef834e491968e277356e80d98d16c8b47b``
 
-The release run's own GDS had SHA-256 ``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``.
+The 1.0 release run's own GDS had SHA-256
+``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``.
 
 The Liberty views carry each arc late and early, set for a 5% cell derate on the
 instance at the top, and must be timed with propagated clocks. Without a driver on
-the clock pins, the mean insertion is 322 ps at SS and 210 ps at FF for ``clk``, and
-105 ps and 71 ps for ``ring_clk``.
+the clock pins, the mean insertion in both releases' views is 322 ps at SS and 210 ps
+at FF for ``clk``, and 105 ps and 71 ps for ``ring_clk`` (the SDC views' headers give
+each release's figures to 0.1 ps).
 
 Open items and limits
 ---------------------
 
 Nothing is left in signoff/pending. These limits stay:
+
+- A rebuild is not repeatable. OpenROAD's tree stage writes a database whose
+  object order follows the process's heap layout, so two clean builds of one
+  commit route differently (runs/eco_skip.rst, Repeatability). ``make signoff``
+  on a clean checkout therefore builds views that differ from the committed ones
+  by up to 0.8 ps in some arcs, and its ``rebuilt`` check fails for both
+  releases. The committed views are those of the named runs, rebuild1223 (1.0)
+  and skip1223 (1.1), on which ``rebuilt`` passes.
 
 - The SRAMs have abstract, typical-only views. Their delays carry a 10% derate, and
   their power and the IR drop rest on the specification's estimates of 2 mW and

@@ -19,8 +19,35 @@ that run, and ended `SIGNOFF PASS dardanelle_gbt: 28 passed`
 (runs/release.rst). The RTL and the outline were frozen at da430a9. Every
 figure below comes from that run, variant `base`. The repository carries no
 release tags, so each release is named by its commit. The release notes are in
-doc/release.rst, and release 1.1 (the skip masks, a functional ECO on the 1.0
-layout) is described there and in runs/eco_skip.rst.
+doc/release.rst.
+
+Release 1.1 adds the skip masks `CHILD_SKIP` (0x05) and `SIBLING_SKIP` (0x06)
+and reads revision 2 in `ID[15:8]`. It is a functional ECO on the routed 1.0
+layout (runs/eco_skip.rst): 156 cells added in free sites, 34 register inputs
+rewired, no 1.0 cell moved. `signoff run signoff/dardanelle_gbt_skip.toml
+--release` on its database (run skip1223) from commit
+1787ec967878b51b390734f563efcd2625028a3f (1787ec9) ended `SIGNOFF PASS
+dardanelle_gbt_skip: 31 passed`, with `frozen` at cells_moved 0. Its start
+database is a rebuild of 1.0 on the present machine (run rebuild1223, `SIGNOFF
+PASS dardanelle_gbt: 30 passed`), since the machine of the 1.0 release run was
+replaced.
+
+| Figure, sign-off at SS unless named | 1.0, run rebuild1223 | 1.1, run skip1223 |
+| --- | --- | --- |
+| Setup, func | +3.1 ps | +3.9 ps |
+| Hold, worst of SS, TT and FF | +5.1 ps (FF) | +5.1 ps (FF) |
+| Cells, synthesized and placed | 53,786 and 55,262 | 54,234 and 55,418 |
+| Wire length | 350,257 um | 352,841 um |
+| Power, workload, TT | 72.06 mW | 72.09 mW |
+| Cells added, moved, removed, resized against 1.0 | | 156, 0, 0, 0 |
+
+Open: a rebuild is not repeatable, since OpenROAD's tree stage orders objects by
+heap address, so `make signoff` on a clean checkout builds views that differ from
+the committed ones by up to 0.8 ps and fails `rebuilt` for both releases
+(run clean1223 in runs/table.csv). The committed views are those of runs rebuild1223 and
+skip1223 (doc/release.rst, Open items).
+
+The table below holds the 1.0 release run's figures.
 
 ## Targets and results
 
@@ -93,7 +120,7 @@ where they are missing.
 | `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells with an incremental route (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
 | `make flow-ci` | the flow through placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every stage, the whole sign-off and the project's own checks; fails when either fails |
+| `make signoff` | every stage of both releases, the views, the whole sign-off of each (signoff/dardanelle_gbt.toml for 1.0, signoff/dardanelle_gbt_skip.toml for 1.1) and the project's own checks on each final database; fails when any of them fails |
 | `make own-checks` | scan shift on every chain, port-register clocks, floorplan, layers, utilization and SLVT share, four-state reset |
 | `make views`, `make views-handoff` | the hand-off views of a variant (`FLOW_VARIANT=base` for 1.0, `skip` for 1.1) from its final database and its own extraction, into build/views/VARIANT; the second copies the text views to handoff/1.0 or handoff/1.1 |
 | `make views-check`, `make views-check-bad` | the Liberty views against the block's own timing; the second passes only if the check fails on a wrong model |
@@ -104,8 +131,9 @@ where they are missing.
 | `make layout-images` | the four layout pictures of runs/ |
 | `make pin-map` | the pin table of the integration notes |
 
-`make skip-final`, `make skip-bench`, `make skip-ci-function` and `make skip-signoff` build and check release 1.1 (eco/skip.mk). `make signoff` builds each release's views ahead of its sign-off run, so new views are built with `make views`, copied with `make views-handoff` and committed before a release run.
+`make skip-model-test`, `make skip-synth`, `make skip-final`, `make skip-bench`, `make skip-ci-function`, `make skip-signoff` and `make eco-image` build and check release 1.1 (eco/skip.mk). `make signoff` builds each release's views ahead of its sign-off run, so new views are built with `make views`, copied with `make views-handoff` and committed before a release run.
 
-`.ci/run` runs the model tests, the unit benches, the function checks, the
-flow through placement with its checks, and the early sign-off. Its last line
+`.ci/run` runs the model tests, the unit benches, the function checks of both
+releases (release 1.1 on its patched copy), the flow through placement with its
+checks, and the early sign-off. Its last line
 is `ci: N passed, N failed`.
