@@ -262,3 +262,21 @@ stand as follows.
        first pass's routed database and 2.66% at 72.1 mW on the release
        database, against 3%
      - runs/pass1.rst, runs/release.rst
+   * - E1
+     - ``skip_masks`` passes on the 1.1 copy (bench 16 of 16). On a copy whose
+       sibling takes its mask bit from ``CHILD_SKIP`` it fails alone
+       (``SIBLING_SPLIT`` reads 8000023f, expected 8000013f)
+     - runs/eco_skip.rst (The test on a wrong design)
+   * - E2
+     - 1.1 is variant ``skip``, built from the 1.0 database by the patches in
+       eco/skip; the 1.0 files and bench are unchanged, and ``frozen`` passes
+       with no 1.0 cell moved, resized or removed. The 1.1 release run passes
+       (31 passed). ``make signoff`` on a clean clone runs both configurations
+       and the own checks; there ``rebuilt`` fails for both releases, because
+       a rebuild is not repeatable (run clean1223: 1.0 29 passed, 1.1 30 passed,
+       own checks pass for both, ``rebuilt`` failed for both)
+     - runs/eco_skip.rst (Sign-off, Repeatability), runs/table.csv
+   * - E3
+     - The ECO's route of run skip1223 ended with no marker after five
+       iterations, and sign-off's ``drc`` and ``routing`` pass on it
+     - runs/eco_skip.rst (Route)

@@ -336,7 +336,7 @@ Nothing is left in signoff/pending. These limits stay:
   object order follows the process's heap layout, so two clean builds of one
   commit route differently (runs/eco_skip.rst, Repeatability). ``make signoff``
   on a clean checkout therefore builds views that differ from the committed ones
-  by up to 0.8 ps in some arcs, and its ``rebuilt`` check fails for both
+  by up to 5 ps (1.1%) in some arcs, and its ``rebuilt`` check fails for both
   releases. The committed views are those of the named runs, rebuild1223 (1.0)
   and skip1223 (1.1), on which ``rebuilt`` passes.
 

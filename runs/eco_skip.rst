@@ -248,6 +248,34 @@ from the committed ones by up to 0.8 ps in some setup and hold arcs of ``hin_``
 and ``ring_in_`` pins and by about 2% in the pin capacitance of ``hin_tready``,
 over the ``rebuilt`` tolerance of 0.5 ps and 1%.
 
+A complete ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` on a clean clone of 7dd77a6
+with an empty build folder (run ``clean1223``, 4,583 s) built both releases, their
+views, both sign-off runs and the own checks:
+
+.. list-table:: Run clean1223
+   :header-rows: 1
+
+   * - Release
+     - Sign-off
+     - Own checks
+     - Figures
+   * - 1.0
+     - ``SIGNOFF FAIL dardanelle_gbt: 29 passed; failed: rebuilt``
+     - pass
+     - setup +3.1 ps, hold +5.1 ps, wire length 350,157 um, 72.06 mW
+   * - 1.1
+     - ``SIGNOFF FAIL dardanelle_gbt_skip: 30 passed; failed: rebuilt``
+     - pass
+     - setup +3.2 ps, hold +5.1 ps, wire length 352,738 um, 72.09 mW;
+       frozen passes (cells_moved 0, added 156, nets rerouted 390)
+
+Every check but ``rebuilt`` passed, ``record`` included, so the figures lie within
+2% of the recorded ones. ``rebuilt`` failed on every Liberty view and both SDC views
+of each release. The largest differences are in clock-to-output arcs: the
+``hin_tready`` rise at SS read 449.9 ps in the committed 1.0 view and 444.9 ps in the
+rebuilt one (1.1%), and the SDC views' clock insertion and port budgets move by
+similar amounts.
+
 The tree stage was run again and again from one placed database:
 
 .. list-table:: Tree-stage repeats from one placed database (SHA-1 of 4_1_cts.odb)

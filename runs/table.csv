@@ -29,3 +29,4 @@ skip_final,sign-off,3.1,0,5.1,0,0,8163.2,,"1.1 after the ECO and final stages: 2
 rebuild1223,sign-off,3.1,0,5.1,0,0,8141.5,55.2,"1.0 rebuilt by make final from a clean clone of ccf8c45 on the present machine (30 min, detailed route 16 min); signoff/dardanelle_gbt.toml 30 passed, SIGNOFF PASS (views of this run committed in handoff/1.0); wire length 350,257 um, 72.06 mW; start database of release 1.1"
 skip1223_route,ECO detailed route,,,,,0,,,"eco/skip/functional.tcl and flow/eco_route.tcl on rebuild1223's 6_final.odb: 156 cells added, 34 register inputs rewired, no 1.0 cell moved; markers 1,165, 254, 249, 61, 0; route 10 min 15 s on 8 threads; wire length 352,846 um; see eco_skip.rst"
 skip1223,sign-off,3.9,0,5.1,0,0,8163.2,55.3,"release 1.1: --record run 28 passed (rebuilt failed on the views of rebuild1222's ECO, then views rebuilt and committed); --release from 1787ec9: SIGNOFF PASS dardanelle_gbt_skip 31 passed, frozen cells moved 0, added 156, nets rerouted 401; own checks pass; wire length 352,841 um, 72.09 mW"
+clean1223,sign-off,3.2,0,5.1,0,0,,,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean clone of 7dd77a6 with an empty build folder, 4,583 s: 1.0 29 passed, 1.1 30 passed (frozen: moved 0, added 156, nets rerouted 390), own checks pass for both; rebuilt failed for both, views up to 5 ps (1.1%) from the committed ones, since rebuilds are not repeatable (eco_skip.rst, Repeatability); 1.0 setup +3.1 ps"

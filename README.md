@@ -43,7 +43,8 @@ replaced.
 
 Open: a rebuild is not repeatable, since OpenROAD's tree stage orders objects by
 heap address, so `make signoff` on a clean checkout builds views that differ from
-the committed ones by up to 0.8 ps and fails `rebuilt` for both releases
+the committed ones (by up to 5 ps, 1.1%, in the clock-to-output of `hin_tready`) and fails
+`rebuilt` for both releases
 (run clean1223 in runs/table.csv). The committed views are those of runs rebuild1223 and
 skip1223 (doc/release.rst, Open items).
 
