@@ -179,7 +179,10 @@ estimate_parasitics -placement
 # Every SRAM input needs about 50 ps of hold at every corner. The platform's bar on *xp*
 # cells also bars the kit's delay cells (HB*), which do that with a quarter of the buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source [file join [file dirname [info script]] canonical.tcl]
+canonical_begin
 repair_timing_helper
 detailed_placement
+canonical_end "tree stage repair"
 check_placement -verbose
 global_connect

@@ -34,8 +34,8 @@ ORFS = cd $(FLOW_ROOT) && $(ORFS_MAKE)
 SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/constraints/*) $(FLOW_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)
-ROUTE_INPUTS = $(FLOW_ROOT)/flow/route_pre.tcl
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl canonical.tcl)
+ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl canonical.tcl)
 ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl)
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
