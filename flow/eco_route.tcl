@@ -5,7 +5,12 @@
 #
 # The detailed router reroutes every net that has a guide. So only the changed nets and
 # the nets whose guides pass within 5 um of a new cell keep their guides; every other net
-# keeps its wires as they are, and the router reads them as obstacles. The
+# keeps its wires as they are, and the router reads them as obstacles. The nets that keep
+# guides lose their old wires too and are routed from their guides afresh: the router
+# chooses access points anew in each run, and a net whose old wire still reached a pin
+# inside a routing window whose chosen access point lay outside it stopped the router
+# (DRT-1231, "Pin ... does not have access point", on a scan input in the 1.1 ECO on run
+# canon1223's database; runs/eco_skip.rst). The
 # tree's non-default rules (double spacing) are taken off the clock nets first: the
 # router reads the existing clock wires against them and rips up the pins' neighbours,
 # which then have no guide to be routed with. Sign-off's design rules do not include the
@@ -89,6 +94,7 @@ proc near {net} {
   return 0
 }
 set guided 0
+set afresh 0
 set rules 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -97,12 +103,17 @@ foreach net [$block getNets] {
   }
   if {[dict exists $changed [$net getName]] || [near $net]} {
     incr guided
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr afresh
+    }
   } else {
     $net clearGuides
   }
 }
-utl::info FLW 971 "[llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides,\
-  $rules non-default rules taken off."
+utl::info FLW 971 "[llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides\
+  ($afresh of them near nets whose wires were taken off), $rules non-default rules taken off."
 
 set report $::env(REPORTS_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}]_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
