@@ -88,7 +88,7 @@ proc canonical_end {label} {
   }
   unset ::canonical_insts ::canonical_nets
   if {[llength $new_insts] == 0 && [llength $new_nets] == 0} {
-    utl::info FLW 970 "$label: no cell or net added."
+    utl::info FLW 975 "$label: no cell or net added."
     return
   }
   set is_new_net {}
@@ -112,7 +112,7 @@ proc canonical_end {label} {
     }
   }
   if {$ties} {
-    utl::warn FLW 971 "$label: $ties added cells share a place with another; their order is not canonical."
+    utl::warn FLW 976 "$label: $ties added cells share a place with another; their order is not canonical."
   }
   set order {}
   foreach entry $keyed {
@@ -211,7 +211,7 @@ proc canonical_end {label} {
   foreach entry $net_data new_name $new_net_names {
     lassign $entry old_name sig_type wire_type dont_touch old_pins ports
     if {[$block findNet $new_name] ne "NULL"} {
-      utl::error FLW 972 "$label: net name $new_name is taken."
+      utl::error FLW 977 "$label: net name $new_name is taken."
     }
     set net [odb::dbNet_create $block $new_name]
     $net setSigType $sig_type
@@ -238,7 +238,7 @@ proc canonical_end {label} {
   foreach entry $inst_data new_name [canonical_names $inst_names] {
     lassign $entry old_name master module x y orient status source dont_touch pins
     if {[$block findInst $new_name] ne "NULL"} {
-      utl::error FLW 973 "$label: cell name $new_name is taken."
+      utl::error FLW 978 "$label: cell name $new_name is taken."
     }
     set inst [odb::dbInst_create $block $master $new_name 0 $module]
     $inst setOrient $orient
@@ -259,7 +259,7 @@ proc canonical_end {label} {
       incr renamed
     }
   }
-  utl::info FLW 974 "$label: [llength $inst_data] added cells and [llength $net_data] added nets made again in order of place, $renamed cells renamed, $ties ties."
+  utl::info FLW 979 "$label: [llength $inst_data] added cells and [llength $net_data] added nets made again in order of place, $renamed cells renamed, $ties ties."
 }
 
 proc canonical_by_id {a b} {
