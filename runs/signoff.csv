@@ -3,33 +3,33 @@ dardanelle_gbt,bench_prefetch_hin_waits,86
 dardanelle_gbt,bench_record_stalls,0
 dardanelle_gbt,bench_same_bin_records,5880
 dardanelle_gbt,bench_scan_cycles,1543
-dardanelle_gbt,cell_area_um2,8141.5
+dardanelle_gbt,cell_area_um2,8141.44
 dardanelle_gbt,core_area_um2,28137.9
 dardanelle_gbt,die_area_um2,28877.6
 dardanelle_gbt,excepted_endpoints,1272
 dardanelle_gbt,exceptions,12
-dardanelle_gbt,hold_slack_ns,0.005098
+dardanelle_gbt,hold_slack_ns,0.004739
 dardanelle_gbt,max_delays_ns,0.9375
 dardanelle_gbt,period_ns,0.9375
-dardanelle_gbt,power_mw,72.0545
-dardanelle_gbt,setup_slack_ns,0.00301
+dardanelle_gbt,power_mw,72.0669
+dardanelle_gbt,setup_slack_ns,0.003171
 dardanelle_gbt,synth_cells,53786
 dardanelle_gbt,timed_endpoints,37958
-dardanelle_gbt,wire_length_um,350150
+dardanelle_gbt,wire_length_um,350064
 dardanelle_gbt_skip,bench_prefetch_hin_waits,86
 dardanelle_gbt_skip,bench_record_stalls,0
 dardanelle_gbt_skip,bench_same_bin_records,5880
 dardanelle_gbt_skip,bench_scan_cycles,1543
-dardanelle_gbt_skip,cell_area_um2,8163.21
+dardanelle_gbt_skip,cell_area_um2,8163.15
 dardanelle_gbt_skip,core_area_um2,28137.9
 dardanelle_gbt_skip,die_area_um2,28877.6
 dardanelle_gbt_skip,excepted_endpoints,1320
 dardanelle_gbt_skip,exceptions,12
-dardanelle_gbt_skip,hold_slack_ns,0.005096
+dardanelle_gbt_skip,hold_slack_ns,0.003873
 dardanelle_gbt_skip,max_delays_ns,0.9375
 dardanelle_gbt_skip,period_ns,0.9375
-dardanelle_gbt_skip,power_mw,72.0861
-dardanelle_gbt_skip,setup_slack_ns,0.003888
+dardanelle_gbt_skip,power_mw,72.097
+dardanelle_gbt_skip,setup_slack_ns,0.003013
 dardanelle_gbt_skip,synth_cells,54234
 dardanelle_gbt_skip,timed_endpoints,38054
-dardanelle_gbt_skip,wire_length_um,352841
+dardanelle_gbt_skip,wire_length_um,352529
