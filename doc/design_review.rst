@@ -228,7 +228,8 @@ on ``frozen`` and ``equiv``.
        hold-cell trials (DRT-1231, or 38 markers against untouched ring nets)
      - Serious
      - flow/eco_route.tcl routes a listed cell set as well as the hold cells,
-       and keeps guides on every net within 5 um of a new cell
+       keeps guides on every net within 5 um of a new cell, and routes those
+       nets from their guides with their old wires taken off
      - The ECO's routing and DRC checks, with their marker counts
 
 Results
@@ -270,13 +271,18 @@ stand as follows.
    * - E2
      - 1.1 is variant ``skip``, built from the 1.0 database by the patches in
        eco/skip; the 1.0 files and bench are unchanged, and ``frozen`` passes
-       with no 1.0 cell moved, resized or removed. The 1.1 release run passes
-       (31 passed). ``make signoff`` on a clean clone runs both configurations
-       and the own checks; there ``rebuilt`` fails for both releases, because
-       a rebuild is not repeatable (run clean1223: 1.0 29 passed, 1.1 30 passed,
-       own checks pass for both, ``rebuilt`` failed for both)
+       with no 1.0 cell moved or removed (7 resized by the timing ECO). With
+       the repairs' cells made again in order of place, a clean checkout
+       rebuilds both databases with the same wiring and views, and ``make
+       signoff`` on a clean checkout of c9f4ce9 (run canonclean1223) gave
+       SIGNOFF PASS for both (30 and 31 passed) with the
+       own checks passing. Before that change ``rebuilt`` failed there for both
+       releases (run clean1223)
      - runs/eco_skip.rst (Sign-off, Repeatability), runs/table.csv
    * - E3
-     - The ECO's route of run skip1223 ended with no marker after five
-       iterations, and sign-off's ``drc`` and ``routing`` pass on it
+     - With the near nets keeping their 1.0 wires, the ECO's route on run
+       canon1223's database stopped with DRT-1231 on a scan input; with their
+       wires taken off, the route of run canonskip1223 ended with no marker
+       after five iterations (6,726, 385, 201, 7, 0), and sign-off's ``drc``
+       and ``routing`` pass on it
      - runs/eco_skip.rst (Route)

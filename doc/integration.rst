@@ -11,10 +11,12 @@ and M9, so the chip routes nothing across the block. The hand-off views are
 the GDS, the LEF, Liberty at SS and FF, the netlist with SPEF, and the SDC of
 each mode.
 
-The figures here come from the release run, variant ``base`` built by ``make
-signoff`` at commit 77f896e (RTL of da430a9), which ended SIGNOFF PASS
-(runs/release.rst). Every figure that depends
-on a run names it, and all of them will be replaced from the release run.
+The figures here come from the first 1.0 release run, variant ``base`` built by
+``make signoff`` at commit 77f896e (RTL of da430a9), which ended SIGNOFF PASS
+(runs/release.rst). Every figure that depends on a run names it. The hand-off
+views of both releases now come from the repeatable rebuild (runs canon1223 and
+canonskip1223, doc/release.rst); pins, outline and floorplan are the same, and
+the 1.0 clock figures below differ from run canon1223 by at most 1 ps.
 
 Pins
 ----
@@ -394,6 +396,11 @@ inputs.
      - 118.9 ps, 132.0 ps
      - 13 ps
      - 13 ps
+
+These figures are from the first 1.0 release run. On run canon1223, the 1.0
+database of the present hand-off, the mean insertion is the same to 1 ps and the
+earliest and latest register arrivals at SS lie within 1 ps of these
+(scripts/port_clocks.tcl inside ``make signoff``).
 
 The insertion is the same in both modes. The SRAM clock pins are clocked about
 one buffer delay ahead of the lane registers (24 ps at SS, 15 ps at FF), which

@@ -10,23 +10,28 @@ register ring. The block holds eight SRAM macros: a ``fakeregfile_128x64`` bank 
 lane and two ``fakeram7_256x256`` parent banks.
 
 The repository carries no release tags. Each release is named by the commit from
-which its sign-off run was made.
+which its release run was made.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - Commit
+     - Commit of the release run
      - Database
      - ``ID[15:8]``
    * - 1.0
-     - 77f896e5b93d0609fe30803cc4ff66c435bb63d0
+     - c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (run canon1223); first release run 77f896e5b93d0609fe30803cc4ff66c435bb63d0
      - variant ``base``, built from rtl/
      - 1
    * - 1.1
-     - 1787ec967878b51b390734f563efcd2625028a3f
+     - c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (run canonskip1223)
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
+
+A clean checkout rebuilds both databases with the same cells, placement and
+wiring and the same views (runs/eco_skip.rst, Repeatability), so ``make signoff``
+on a clean checkout signs off both releases against the committed views: run
+canonclean1223, 4,542 s, ``SIGNOFF PASS dardanelle_gbt: 30 passed`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``, with the own checks passing for both.
 
 Release 1.1
 -----------
@@ -47,46 +52,54 @@ in free sites and moves no 1.0 cell. The release has its own sign-off
 configuration (signoff/dardanelle_gbt_skip.toml), with the same locked limits
 and a ``[frozen]`` table whose start is the 1.0 database.
 
-Release 1.1 is the database of run ``skip1223``. The machine of the 1.0 release
-run was replaced, so ``make final`` first rebuilt 1.0 from a clean clone of
-commit ccf8c45 with an empty build folder (run ``rebuild1223``), and ``make
-skip-final`` made the ECO on that database: 156 cells added, 34 register inputs
-rewired, no 1.0 cell moved, resized or removed. The flow's inputs are the same
-at 1787ec9. ``signoff run signoff/dardanelle_gbt_skip.toml --release`` from
-commit 1787ec9, with the lock and the recorded figures compared, ended
-``SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna,
-levels, faults``. ``frozen`` passed against rebuild1223's final database with
-cells_moved 0 and 401 nets rerouted. runs/eco_skip.rst has the netlist change,
-the route, the runtime and the slack of both releases.
+Release 1.1 is the database of run ``canonskip1223``: ``make signoff`` on a clean
+clone built 1.0 (run ``canon1223``) and made the ECO on its final database: 156
+cells added, 34 register inputs rewired, no 1.0 cell moved or removed, and 7 cells
+resized by threshold swaps in the timing ECO stage, which found six ``rec_`` input
+paths and one scan input under its margins after the route. ``signoff run
+signoff/dardanelle_gbt_skip.toml --release`` from commit c9f4ce9, with the lock
+and the recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt_skip: 31
+passed; not applicable: antenna, levels, faults``. ``frozen`` passed against
+canon1223's final database with cells_moved 0 and 6,979 nets rerouted.
+runs/eco_skip.rst has the netlist change, the route, the runtime and the slack of
+both releases.
+
+The first 1.1 release run, from commit 1787ec9 on run ``skip1223`` (made on a 1.0
+rebuild that the flow of that time could not repeat), also ended ``SIGNOFF PASS
+dardanelle_gbt_skip: 31 passed``. Its views are replaced by those of
+canonskip1223.
 
 Targets and measured figures, 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the 1.1 release run (run skip1223, commit 1787ec9) at SS (0.63 V, 100 C)
-with 5% OCV and extracted parasitics unless the row names another corner. The
-1.0 column is the sign-off of run rebuild1223, the ECO's start database (``SIGNOFF
-PASS dardanelle_gbt: 30 passed``); the 1.0 release run's own figures are in the
-next section.
+From the release runs of commit c9f4ce9 at SS (0.63 V, 100 C) with 5% OCV and
+extracted parasitics unless the row names another corner: 1.0 on run canon1223, 1.1
+on run canonskip1223. The first 1.0 release run's own figures are in the next
+section.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - 1.0, run rebuild1223
-     - 1.1, run skip1223
+     - 1.0, run canon1223
+     - 1.1, run canonskip1223
    * - Core clock, setup
      - 937.5 ps, 28 ps uncertainty
-     - +3.1 ps
-     - +3.9 ps
+     - +3.2 ps
+     - +3.0 ps
    * - Hold at SS, TT and FF
      - 8 ps uncertainty, no miss
-     - +5.1 ps at FF, +5.8 ps at SS
-     - +5.1 ps at FF, +5.9 ps at SS
+     - +4.7 ps (SS, shift), +5.0 ps at FF
+     - +3.9 ps (SS, shift), +4.8 ps at FF
    * - Setup in shift
      - 10 ns
-     - +657.8 ps
-     - +657.8 ps
+     - +473.1 ps
+     - +470.4 ps
+   * - Port registers near the mean clock arrival
+     - 5% (46.9 ps)
+     - 24.9 ps
+     - 23.1 ps
    * - Records per cycle
      - one, no stall
      - ``record_stalls`` 0
@@ -98,27 +111,31 @@ next section.
    * - Layout kept
      - no 1.0 cell moved
      - (start database)
-     - cells_moved 0, removed 0, resized 0; 156 added
+     - cells_moved 0, removed 0, resized 7; 156 added
    * - Cells
      - about 50,000
      - 53,786 synthesized, 55,262 placed
      - 54,234 synthesized, 55,418 placed
+   * - SLVT share
+     - at most 35%
+     - 23.2%
+     - 23.1%
    * - Utilization, routed
      -
      - 55.23%
      - 55.31%
    * - Wire length
      -
-     - 350,257 um
-     - 352,841 um
+     - 350,064 um
+     - 352,529 um
    * - Power, workload, TT
      -
-     - 72.06 mW
-     - 72.09 mW
+     - 72.07 mW
+     - 72.10 mW
    * - Clock slew
      - 60 ps at TT
-     - 33.3 ps
-     - 33.3 ps
+     - 33.1 ps
+     - 36.7 ps
    * - Static IR drop, TT
      - 3% per rail
      - 2.66%
@@ -143,19 +160,26 @@ database, with the lock and the recorded figures compared, ended ``SIGNOFF PASS
 dardanelle_gbt: 29 passed`` (runs/release.rst). The RTL is that of the RTL freeze,
 commit da430a9, and the outline is the one frozen with it.
 
-A rebuild of the same commit is not identical to the release database. Two
-clean rebuilds of 1.0 on machines of the same kind (one in 61 minutes, one in
-2 hours 33 minutes) both ended ``SIGNOFF PASS`` with setup +3.1 and +3.3 ps
-against the release run's +3.0 ps and wire lengths within 0.03% of it, but
-with GDS checksums of their own. The checksums below belong to the release run's
-database only.
+That database could not be rebuilt. Two clean rebuilds of 1.0 on machines of the
+same kind (one in 61 minutes, one in 2 hours 33 minutes) both ended ``SIGNOFF
+PASS`` with setup +3.1 and +3.3 ps against the release run's +3.0 ps, but each
+routed differently, and so did later rebuilds on one machine: OpenROAD's repairs
+numbered the cells that they add in an order that follows heap addresses. Since
+commit 0f2cae3 the flow makes those cells again in order of place
+(flow/canonical.tcl), and two clean builds at different paths give databases
+with the same wiring and views (runs/eco_skip.rst, Repeatability). The
+1.0 database of the hand-off is the rebuild with that flow, run canon1223, whose
+figures are in the 1.1 table above; its RTL, constraints, floorplan and flow
+settings are those of 77f896e. ``signoff run signoff/dardanelle_gbt.toml
+--release`` from commit c9f4ce9 on it ended ``SIGNOFF PASS dardanelle_gbt: 30
+passed; not applicable: frozen, antenna, levels, faults``.
 
 Targets and measured figures, 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All figures are from the release run (variant ``base``, commit 77f896e), at SS
-(0.63 V, 100 C) with 5% OCV and extracted parasitics unless the row names another
-corner.
+All figures in this section are from the first release run (variant ``base``,
+commit 77f896e), at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless
+the row names another corner.
 
 .. list-table::
    :header-rows: 1
@@ -228,23 +252,25 @@ check compares every committed view with the one just built (Liberty within 1% o
 0.5 ps). ``make views-check`` compares the Liberty views with the block's own
 timing on the same extracted database: 180 arcs of ``rec_``, ``hin_``, ``hout_``,
 ``ring_`` and scan ports and both clocks, 35 in ``func`` and 55 in ``shift`` at
-each of SS and FF. On the committed views of both releases (runs rebuild1223 and
-skip1223) all 180 lie within 2 ps of the block.
+each of SS and FF. On the committed views of both releases all 180 lie within 2 ps
+of the block (``make views-check`` for each variant on the databases of runs
+canon1223 and canonskip1223, 160 s and 157 s).
 ``make views-check-bad`` passes only because that check fails on a model with one
 arc moved by 50 ps.
 
-The committed views of both releases were built on the present machine: those of
-1.0 from run ``rebuild1223``, those of 1.1 from run ``skip1223``, the 1.1 release
-database. Views built from the 1.0 release run's database, and later from run
-``rebuild1222``, differed from these by up to 0.6 ps in some Liberty arcs and by
-under 2 ps in clock insertion, since each machine's route came out slightly
-differently; the abstract LEF is the same. The 1.0 views therefore carry the
-timing of run rebuild1223, whose sign-off figures are in the 1.1 table above,
-not that of the 1.0 release run. The GDS, netlists and SPEF are not committed,
-and their checksums belong to the named run's database. The SPEF files carry a
-date line, so their checksums change with every build.
+The committed views of both releases are those of runs canon1223 (1.0) and
+canonskip1223 (1.1). A second clean clone at another path (run canon1223b) built
+the same LEF, SDC, Liberty and netlist views, byte for byte, for both releases, and
+so did the clean checkout of run canonclean1223, where ``rebuilt`` passed 7 of 7
+for each release. The GDS and SPEF views are
+not committed: the SPEF files carry a date line, and the two clones' GDS files,
+of the same size, differ in 952 bytes from the library header's date stamp on, so
+the GDS checksums below belong to run canon1223's clone. Views built from the
+first 1.0 release run's database and from the earlier runs rebuild1222,
+rebuild1223 and skip1223 differed from these by up to a few ps; the abstract LEF
+is the same throughout.
 
-.. list-table:: Views of release 1.1, run skip1223
+.. list-table:: Views of release 1.1, run canonskip1223
    :header-rows: 1
 
    * - View
@@ -252,36 +278,36 @@ date line, so their checksums change with every build.
      - SHA-256
    * - GDS with fill
      - build/views/skip/dardanelle_gbt.gds
-     - ``9865692a4ffab718a523a19c8ec9c331d7cca5315ba4cbf87ac2c5b60c240406``
+     - ``ad0c1946c210df098b0c0d1a1b2cf520dbb948a2b1e25db4d8bcf1469e119e7e``
    * - Abstract LEF
      - handoff/1.1/dardanelle_gbt.lef
      - ``92c58d316385b1d246bb50d934dcaf84c41dded4b6e681417d7f6a0bdf6948e0``
    * - Liberty, func, SS
      - handoff/1.1/dardanelle_gbt_func_SS.lib
-     - ``bdede51eda9049b949cd951a4fbb16057cc61437088269647ed6d58f91332bc9``
+     - ``036d8d503756632aa45e341b4d1ea726b54c159b96f4e2558c28b01ef72d3388``
    * - Liberty, func, FF
      - handoff/1.1/dardanelle_gbt_func_FF.lib
-     - ``10a187264d3a7834a02cbd333eed21c41c575349485fe6e3ba7fd5fbe089e76a``
+     - ``aaa0531f2295f8192ecc3d9ec7da3e9a959f1735162f6b96b1ef3f38592d769d``
    * - Liberty, shift, SS
      - handoff/1.1/dardanelle_gbt_shift_SS.lib
-     - ``f33845e515a4194534555cdc3fdebb0d411fef5ee62625db259b2d842e6fbdb3``
+     - ``de9eeda27e0480317fc61ae92c95770db0151aeea73ea4e663213b6ac08ad2d3``
    * - Liberty, shift, FF
      - handoff/1.1/dardanelle_gbt_shift_FF.lib
-     - ``043bd99b5f221b36cb587bcb5bbb3b938c3fb8bfb9475d22a41dfa1c10d49522``
+     - ``493e2d8165e90a958a5c9389d70dbe4cd64a3f1609629dd0e17e026abb990466``
    * - SDC for the top, func
      - handoff/1.1/dardanelle_gbt_func.sdc
-     - ``f00f4653702fb0069f34cb9512979623856dbacc758f699a9a42909fd88d5b4b``
+     - ``a6ffc2f4d57141c30fe7f75bca29c1a673ae67a04fc80ccf9d7e06dbb9441ccc``
    * - SDC for the top, shift
      - handoff/1.1/dardanelle_gbt_shift.sdc
-     - ``a55d1fba61aa2da93109e55ef87754ed6749cb80b16ef8c458c64f6ec2fb1036``
+     - ``0d93c173ee081a2c764fcc6f3ad809d5ff99de5bffbbd8eedfce25e8d570ab0a``
    * - Netlist
      - build/views/skip/dardanelle_gbt.v
-     - ``43e1f2e6dcedf242b77466d623215349b5301c6ec803a776383ccb070d9a8a59``
+     - ``d05dfa110810f6a88690a5823c09396346a3f8e07b7d1cc372edc359ef605776``
    * - Netlist with physical cells and supplies
      - build/views/skip/dardanelle_gbt.pg.v
-     - ``963ffb6744ef06bdd0339fb043377a1033d109dbb41f0fd25aa921939b2f7be0``
+     - ``a922a20a9b0cd093560779dc68a3f932ba52156d5b3b47c75081161f26b082e2``
 
-.. list-table:: Views of release 1.0, run rebuild1223
+.. list-table:: Views of release 1.0, run canon1223
    :header-rows: 1
 
    * - View
@@ -289,57 +315,59 @@ date line, so their checksums change with every build.
      - SHA-256
    * - GDS with fill
      - build/views/base/dardanelle_gbt.gds
-     - ``6b07befcc5c2744932b3a30503f46431ea73a86dd3b6d7d6a83696bed2295c9d``
+     - ``b8923d44962c4d0af44baf64ae14c8758c84d8af658a48d778ad2307bf1df29f``
    * - Abstract LEF
      - handoff/1.0/dardanelle_gbt.lef
      - ``829aee9a66d3a829f6f9e4c4969390e486936d69aad3c0f4881a5362f9320444``
    * - Liberty, func, SS
      - handoff/1.0/dardanelle_gbt_func_SS.lib
-     - ``aa558bb8f3a52ae812b3a97485553c474a14152c6e3f4272fb37bf059d781359``
+     - ``d7bf400a0ea6417c1ceb1c11fd178af6c16b1f73be5c060fb149fab566de355d``
    * - Liberty, func, FF
      - handoff/1.0/dardanelle_gbt_func_FF.lib
-     - ``441983c8c16963edc8b058d0eafdb97087e0cc617c90ec32834b9c7df855c960``
+     - ``04f4a955b4ab85f70df3b39710d224418572d5ef61355c130b2b6b6415f8e169``
    * - Liberty, shift, SS
      - handoff/1.0/dardanelle_gbt_shift_SS.lib
-     - ``24da40fbc394ae74ca11bea01a2c3decacd643700a8510d6acc2ad5a5e18343b``
+     - ``9409da5aba0d09979dca968ab11d931ea8c1cb71dbdd536ec690eacfa446542b``
    * - Liberty, shift, FF
      - handoff/1.0/dardanelle_gbt_shift_FF.lib
-     - ``9b6b2132bcb57a1ab2445c4a6a0600d995db943bc625694cf40b1874e1a57925``
+     - ``12570e2ffddf41ee061969a3317d025f3d9251e62f259af5797658c2291dc79b``
    * - SDC for the top, func
      - handoff/1.0/dardanelle_gbt_func.sdc
-     - ``9f9de52727f1a4ad351b03af84775578edb67b35f9a7da54898fef5902daee32``
+     - ``785e18de2de7bc417ad72b8d9c0997f8d94e1bf8bf2d59d1143fbba40d57a14a``
    * - SDC for the top, shift
      - handoff/1.0/dardanelle_gbt_shift.sdc
-     - ``e5991b9ac15f2f2aa9f47d73fff87e877bf77b85fceabb58f0a02e6a3087e8b8``
+     - ``02eaa1dc5c848f1b84166019dcdee527b3c1d47070a9ea4f7d7b7c59b473d98e``
    * - Netlist
      - build/views/base/dardanelle_gbt.v
-     - ``faed765c3dc4c4dd8d5e09e430c275ad3b622a44dc333c0213f8eab62d289fc5``
+     - ``70d792899b4a6b02d75e95f89ea461377dc60a86f9a8c42e4af28436e6fdee92``
    * - Netlist with physical cells and supplies
      - build/views/base/dardanelle_gbt.pg.v
-     - ``3db9ca22552dc1b111324c437eb133ef834e491968e277356e80d98d16c8b47b``
+     - ``694baaccf9c7db4b82d5aa4ce753579c5c7d036abcf1121572870699751a4019``
 
-The 1.0 release run's own GDS had SHA-256
+The first 1.0 release run's own GDS had SHA-256
 ``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``.
 
 The Liberty views carry each arc late and early, set for a 5% cell derate on the
 instance at the top, and must be timed with propagated clocks. Without a driver on
-the clock pins, the mean insertion in both releases' views is 322 ps at SS and 210 ps
-at FF for ``clk``, and 105 ps and 71 ps for ``ring_clk`` (the SDC views' headers give
-each release's figures to 0.1 ps).
+the clock pins, the mean insertion for ``clk`` is 321.7 ps at SS and 209.9 ps at FF
+in the 1.0 views and 323.7 ps and 211.3 ps in the 1.1 views, and for ``ring_clk``
+105.0 ps and 70.6 ps, and 105.4 ps and 70.8 ps (the SDC views' headers).
 
 Open items and limits
 ---------------------
 
 Nothing is left in signoff/pending. These limits stay:
 
-- A rebuild is not repeatable. OpenROAD's tree stage writes a database whose
-  object order follows the process's heap layout, so two clean builds of one
-  commit route differently (runs/eco_skip.rst, Repeatability). ``make signoff``
-  on a clean checkout therefore builds views that differ from the committed ones
-  by up to 5 ps (1.1%) in some arcs, and its ``rebuilt`` check fails for both
-  releases. The committed views are those of the named runs, rebuild1223 (1.0)
-  and skip1223 (1.1), on which ``rebuilt`` passes.
-
+- Rebuilds were shown to repeat at 8 threads only; a 4-thread tree stage gave
+  another database in the earlier trials. ``NUM_CORES`` must stay at its default
+  of 8 for a rebuild to match the committed views. The global route stage's pin
+  access writes its access points in a thread-dependent order, which leaves a few
+  differing bytes in the databases but not in their wires, DEF or views
+  (runs/eco_skip.rst, Repeatability).
+- The 1.1 ECO route takes the wires off every net within 5 um of a new cell
+  (9,066 nets) and routes them again from their guides, since keeping the old
+  wires stopped the router (DRT-1231). 6,979 nets came out rerouted, against 401
+  in the earlier ECO that kept them, and the timing ECO then resized 7 cells.
 - The SRAMs have abstract, typical-only views. Their delays carry a 10% derate, and
   their power and the IR drop rest on the specification's estimates of 2 mW and
   6 mW a macro, so every SRAM figure is an estimate.
@@ -347,9 +375,10 @@ Nothing is left in signoff/pending. These limits stay:
   OpenSTA warns of 14 arcs that differ (STA-1111) when both are loaded.
 - The ECO stage mends setup only by threshold-voltage swaps. Hold that the swaps leave
   under their 3 ps margin gets delay cells and an incremental route (runs/eco_cells.rst);
-  the release database needed none, and the stage, as it stands after the release,
-  rebuilds that database byte for byte.
-- The ingress input paths are the closest to their limit (+3.0 ps). Their hold at
+  the first release database needed none, and the stage, as it stood after that
+  release, rebuilt that database byte for byte. In 1.1 the swaps resized 7 cells.
+- The ingress input paths are the closest to their limit (+3.0 ps in 1.1, +3.2 ps
+  in 1.0, at SS). Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
 - Mutant survivor 103 (the core reset term of the scanner's clock-gate enable) is
   left; its only visible outcome is an allowed one.

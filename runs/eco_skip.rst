@@ -9,12 +9,13 @@ the ECO writes, and finished by the ECO and final stages of the 1.0 flow
 (``make skip-final``, variant ``skip``). The patched RTL is synthesised on its own
 (``make skip-synth``), and ``equiv`` compares the ECO's netlist with that synthesis.
 
-The 1.0 database of these runs is not the release database, since the machine of
-the release run was replaced. ``make final`` rebuilt 1.0 on the present machine from
-a clean clone of commit ccf8c45 with an empty build folder (run ``rebuild1223``), and
-``make skip-final`` then made the ECO on its final database (run ``skip1223``). The
-flow's inputs are the same at 1787ec9, the commit from which the 1.1 release run was
-made. An earlier ECO on run ``rebuild1222``, made on the machine before this one, is
+The databases of this record come from the repeatable flow (see Repeatability):
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` on a clean clone with an empty build
+folder built 1.0 (run ``canon1223``, the tree-stage and global-route repairs made
+canonical, commit 0f2cae3) and then, with the ECO route's fix of commit 49349e5, the
+ECO on its final database (run ``canonskip1223``). A second clean clone at another
+path (run ``canon1223b``) built byte-identical databases at every stage of both
+releases. Two earlier ECOs, on runs ``rebuild1223`` and ``rebuild1222``, are
 summarised at the end.
 
 Netlist change
@@ -79,12 +80,12 @@ Route
 
 flow/eco_route.tcl removes the wires of the changed nets, runs the global route
 again, keeps guides only on the changed nets and on the nets whose guides pass within
-5 um of a new cell, takes the tree's non-default rules off, and runs
-``detailed_route``::
+5 um of a new cell, takes the wires off those near nets as well, takes the tree's
+non-default rules off, and runs ``detailed_route``::
 
-    [INFO FLW-0971] 156 new cells, 253 changed nets, 9067 nets with guides, 32 non-default rules taken off.
+    [INFO FLW-0971] 156 new cells, 253 changed nets, 9066 nets with guides (8813 of them near nets whose wires were taken off), 32 non-default rules taken off.
 
-.. list-table:: Router markers after each iteration of the ECO's detailed route, run skip1223
+.. list-table:: Router markers after each iteration of the ECO's detailed route, run canonskip1223
    :header-rows: 1
 
    * - Iteration
@@ -94,24 +95,42 @@ again, keeps guides only on the changed nets and on the nets whose guides pass w
      - 3
      - 4
    * - Markers
-     - 1,165
-     - 254
-     - 249
-     - 61
+     - 6,726
+     - 385
+     - 201
+     - 7
      - 0
 
 The route ended with no marker and every net routed, which the script checks before
-it places the fill again. The total wire length went from 350,256 um (run
-rebuild1223, its detailed route) to 352,846 um (+0.74%); sign-off reads 352,841 um
-on the final database. Each iteration rips up the regions around its markers, so the
-count after iteration 0 is the first pass of the 9,067 guided nets through the
-changed regions, not a count of faults left in the 1.0 wiring.
+it places the fill again. The total wire length went from 350,064 um (1.0, run
+canon1223, sign-off) to 352,529 um (+0.70%) at the end of the route; sign-off reads
+352,529 um on the final database. The count after iteration 0 is high because the
+9,066 guided nets are routed from their guides alone in that pass.
+
+Until commit 49349e5 the near nets kept their 1.0 wires and only their guides. On
+run canon1223's database that route stopped in its second iteration::
+
+    [ERROR DRT-1231] Pin scanner/left_sum\[0\]\[23\]$_DFFE_PP_/SI does not have access point
+
+The router raises DRT-1231 when a pin that one of its routing windows takes in has
+no access point inside that window. The pin access of that run had found access
+points for every pin (``#stdCellPinNoAp = 0``), so the pin was taken in by what
+reached it inside the window, which on a net that keeps its wires is the old 1.0
+wire; that is the most likely cause, and it was not traced further. Routing the near
+nets from their guides alone removed the stop; the same cells and nets ended with 0
+markers after five iterations. The hold-cell trials of the design review (finding
+E3) had met the same error.
 
 The ECO stage that follows (flow/eco.tcl and flow/eco_cells.tcl, as for 1.0) found
-nothing to mend in either mode at either corner::
+six ``rec_`` input paths under the 3 ps setup margin at SS (worst +1.4 ps) and one
+scan input under the hold margin in shift at SS, and mended all seven with threshold
+swaps of existing cells, which sign-off's ``frozen`` counts as resized::
 
-    [INFO FLW-0951] func slow repair, routed, extracted: setup 3.9 ps, hold 5.9 ps
-    [INFO FLW-0956] 0 endpoints under their margin for setup.
+    [INFO FLW-0951] func slow repair, routed, extracted: setup 1.4 ps, hold 7.1 ps
+    [INFO FLW-0954] setup 1.4 ps at ingress/record_bins[33]$_DFF_P_/D: hold5220 to HB4xp67_ASAP7_75t_L
+    [INFO FLW-0951] func slow repair, after the swaps: setup 3.0 ps, hold 7.1 ps
+    [INFO FLW-0954] hold 2.5 ps at scanner/gain/left_divide/stage[2].plus_digits_q[0]$_DFF_P_/SI: scan_in_5_buffer to BUFx2_ASAP7_75t_R
+    [INFO FLW-0951] shift slow repair, after the swaps: setup 470.4 ps, hold 3.9 ps
     [INFO FLW-0966] No delay cell in func.
     [INFO FLW-0966] No delay cell in shift.
     [INFO FLW-0970] No new cell to route.
@@ -119,36 +138,39 @@ nothing to mend in either mode at either corner::
 Runtime
 -------
 
-On 8 threads, with the synthesis of the patched RTL beside it: the functional script
-2 s, the ECO's route 10 min 15 s (pin access 1 min 22 s, detailed route 8 min 14 s),
-the ECO and final stages 5 min 44 s. The full 1.0 flow of run rebuild1223, from
-synthesis to GDS, took 30 minutes on the same machine, 16 min 22 s of it in the
-detailed route.
+On 8 threads, with the second clone's runs beside it: the ECO's route 11 min 8 s
+(pin access 1 min 11 s, detailed route 9 min 21 s), the ECO and final stages
+5 min 12 s. The full 1.0 flow of run canon1223, from synthesis to GDS, took
+about 32 minutes on the same machine (26 min to the routed and filled database,
+17 min 34 s of it in the detailed route, then 6 min for the ECO and final stages).
 
 Sign-off
 --------
 
-Three runs of signoff/dardanelle_gbt_skip.toml were made on the 1.1 final database of
-run skip1223:
+Runs of signoff/dardanelle_gbt_skip.toml on the 1.1 final database of run
+canonskip1223:
 
-- ``--record`` from the clone: ``SIGNOFF FAIL dardanelle_gbt_skip: 28 passed;
-  failed: rebuilt``. It wrote the 17 figures of dardanelle_gbt_skip to
-  runs/signoff.csv. ``rebuilt`` failed because handoff/1.1 held the views of
-  run rebuild1222's ECO, which differ by up to 0.6 ps in some Liberty arcs and by
-  under 2 ps in clock insertion. Both releases' views were then rebuilt from the
-  present databases and committed (1787ec9).
-- ``--release`` from commit 1787ec9, with the lock compared:
-  ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna,
-  levels, faults``. This is the release run of 1.1.
-- The run inside ``make signoff`` on a clean clone, which rebuilt both
-  databases (run ``clean1223``, see Repeatability below).
+- inside ``make signoff`` on the clean clone, against the views then committed
+  (those of skip1223): ``SIGNOFF FAIL dardanelle_gbt_skip: 29 passed; failed:
+  rebuilt``. The views of both releases were then committed from this clone
+  (3736a9e), after the second clone had built the same ones.
+- ``--record`` from commit 3736a9e, with the lock compared: ``SIGNOFF PASS
+  dardanelle_gbt_skip: 30 passed; not applicable: antenna, levels, faults,
+  record``, 424 s. It wrote the figures of dardanelle_gbt_skip to runs/signoff.csv
+  (c9f4ce9).
+- ``--release`` from commit c9f4ce9, with the lock and the recorded figures
+  compared: ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable:
+  antenna, levels, faults``. This is the release run of 1.1.
+- The run inside ``make signoff`` on a clean checkout of c9f4ce9 (run
+  ``canonclean1223``, see Repeatability): ``SIGNOFF PASS dardanelle_gbt_skip: 31
+  passed; not applicable: antenna, levels, faults``, ``rebuilt`` 7 of 7.
 
 ``frozen`` passed 5 of 5 items (ports, placement, pins, pin order and outline
-against the 1.0 final database of run rebuild1223), with cells_added 156,
-cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 401. ``equiv``
-compared the ECO's netlist with the patched RTL's own synthesis (6 of 6).
+against the 1.0 final database of run canon1223), with cells_added 156,
+cells_removed 0, cells_resized 7, cells_moved 0 and nets_rerouted 6,979. ``equiv``
+compared the ECO's netlist with the patched RTL's own synthesis.
 
-.. list-table:: Worst slack in ps, sign-off, 1.0 (run rebuild1223) and 1.1 (run skip1223, release run)
+.. list-table:: Worst slack in ps, sign-off, 1.0 (run canon1223) and 1.1 (run canonskip1223)
    :header-rows: 1
 
    * - Check
@@ -161,50 +183,60 @@ compared the ECO's netlist with the patched RTL's own synthesis (6 of 6).
      - FF 1.1
    * - setup
      - func
-     - 3.1
-     - 3.9
-     - 109.3
+     - 3.2
+     - 3.0
      - 110.5
-     - 164.3
-     - 164.3
+     - 111.2
+     - 162.3
+     - 164.0
    * - hold
      - func
-     - 5.8
-     - 5.9
-     - 6.9
-     - 7.0
-     - 5.1
-     - 5.1
+     - 6.2
+     - 7.1
+     - 9.8
+     - 10.3
+     - 5.0
+     - 4.8
    * - setup
      - shift
-     - 657.8
-     - 657.8
-     - 746.9
-     - 746.9
-     - 796.5
-     - 796.5
+     - 473.1
+     - 470.4
+     - 586.6
+     - 586.3
+     - 641.5
+     - 640.2
    * - hold
      - shift
-     - 5.8
-     - 5.9
-     - 6.9
-     - 7.0
-     - 5.1
-     - 5.1
+     - 4.7
+     - 3.9
+     - 7.2
+     - 8.1
+     - 5.0
+     - 4.8
 
-The 1.0 column is ``signoff run signoff/dardanelle_gbt.toml`` on run rebuild1223's
-final database: ``SIGNOFF PASS dardanelle_gbt: 30 passed``. Other figures, 1.0
-against 1.1: synthesized cells 53,786 and 54,234, placed cells 55,262 and 55,418,
-registers 8,823 and 8,847, cell area 8,141.5 and 8,163.2 um2, utilization 55.23%
-and 55.31%, wire length 350,257 and 352,841 um, power 72.06 and 72.09 mW.
+The 1.0 column is the sign-off of run canon1223 (``--release`` from c9f4ce9:
+``SIGNOFF PASS dardanelle_gbt: 30 passed; not applicable: frozen, antenna,
+levels, faults``). Other figures, 1.0 against 1.1: synthesized cells 53,786 and
+54,234, placed cells 55,262 and 55,418, registers 8,823 and 8,847, cell area
+8,141.4 and 8,163.2 um2, utilization 55.23% and 55.31%, wire length 350,064 and
+352,529 um, power 72.07 and 72.10 mW, clock slew at TT 33.1 and 36.7 ps (limit
+60). The worst clock pin moved from ``scanner/left_sum[7][6]`` to
+``scanner/left_sum[1][8]``. The clock nets near new
+cells were routed again with the other near nets, without the tree's non-default
+rule, which is the likely cause of the rise; it was not traced further.
 
-The project's own checks on the 1.1 final database of run skip1223 (``make
-own-checks FLOW_VARIANT=skip``, with the release run's SS extraction and the 1.0
-floorplan) all pass: scan shift through all nine chains (8,839 flops, 24 more than
-1.0); port-register clocks, ``clk`` port registers at most 24.0 ps from the mean
-arrival against 46.9 ps and ``ring_clk`` 7.3 ps against 500 ps; the floorplan, layer,
-utilization and SLVT checks (``make flow-check`` against the 1.0 floorplan, SLVT 23.1%
-of 55,418 cells); and the four-state reset check on its netlist.
+Own checks
+----------
+
+The project's own checks on the 1.1 final database of run canonskip1223 (``make
+own-checks FLOW_VARIANT=skip`` inside ``make signoff``, with that run's SS
+extraction and the 1.0 floorplan) all pass: scan shift through all nine chains
+(8,839 flops, 24 more than 1.0); port-register clocks, ``clk`` port registers at
+most 23.1 ps from the mean arrival against 46.9 ps and ``ring_clk`` 5.5 ps against
+500 ps; the floorplan, layer, utilization and SLVT checks (``make flow-check``
+against the 1.0 floorplan, SLVT 23.1% of 55,418 cells); and the four-state reset
+check on its netlist. On 1.0 (run canon1223) they pass too: 8,815 flops on nine
+chains, ``clk`` port registers 24.9 ps from the mean, SLVT 23.2% of 55,262 cells.
 
 The test on a wrong design
 --------------------------
@@ -221,95 +253,113 @@ The test on a wrong design
 Picture
 -------
 
-runs/eco_skip.png (``make eco-image ECO_IMAGE_RUN=skip1223``) shows the 97 x 53 um
-window that holds the 156 new cells of run skip1223, coloured by unit. The 1.0 logic
-cells and the wires are hidden, since at this scale they cover the new cells; tap
-cells and macro outlines stay as landmarks. The ring station's cells gather at the
-upper left, the sequencer's just below them, and the scanner's 18 are spread over the
-middle and lower part of the window.
+runs/eco_skip.png (``make eco-image ECO_IMAGE_RUN=canonskip1223``) shows the 97 x 53 um
+window that holds the 156 new cells of run canonskip1223, coloured by unit. The 1.0
+logic cells and the wires are hidden, since at this scale they cover the new cells;
+tap cells and macro outlines stay as landmarks. The ring station's cells gather at
+the upper left, the sequencer's just below them, and the scanner's 18 are spread
+over the middle and lower part of the window.
 
 Repeatability
 -------------
 
-A rebuild of the same commit does not give the same database, so a clean
-``make signoff`` fails ``rebuilt`` against the committed views of both releases.
-Two clean clones of one commit on this machine (run rebuild1223, and a clean
-``make signoff`` that was stopped in its 1.0 sign-off run once ``rebuilt`` had
-failed) gave identical databases through placement (same SHA-1 of 1_synth.odb,
-2_floorplan.odb and 3_place.odb) and different ones after the tree stage. Their
-tree-stage logs match line for line apart from paths, and the DEF written from
-each tree database matched too, so the databases differed only in what DEF leaves
-out, such as the order in which the power nets list their pins. In two repeats of
-the tree stage in one folder, the hold buffers that ``repair_timing`` inserts also
-took their names in another order. The global route of the two clones gave the
-same guides, but the detailed route's track assignment already differed (20,581
-against 20,584 vertical wires), and the routes diverged. The views of the second clone differed
-from the committed ones by up to 0.8 ps in some setup and hold arcs of ``hin_``
-and ``ring_in_`` pins and by about 2% in the pin capacitance of ``hin_tready``,
-over the ``rebuilt`` tolerance of 0.5 ps and 1%.
+Up to commit 0f2cae3 a rebuild of one commit did not give the same database, so a
+clean ``make signoff`` failed ``rebuilt`` against the committed views of both
+releases (run ``clean1223``: 1.0 29 passed, 1.1 30 passed, own checks pass, views up
+to 5 ps or 1.1% from the committed ones, in the clock-to-output of ``hin_tready``).
 
-A complete ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` on a clean clone of 7dd77a6
-with an empty build folder (run ``clean1223``, 4,583 s) built both releases, their
-views, both sign-off runs and the own checks:
+Cause. Two clean clones gave identical databases through placement and different
+ones after the tree stage. Comparing the two tree databases object by object showed
+the same hold cells at the same places under other names and object numbers: the
+resizer numbers the cells and nets that it adds in the order in which it visits
+endpoints, and among endpoints of equal slack that order follows heap addresses. The
+router visits nets in object order, so the routes and the extracted timing then
+differed.
 
-.. list-table:: Run clean1223
+What was tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - Address randomisation off (``setarch -R``), with a fixed-length link for the
+       checkout and a cleared environment
+     - Two runs in one folder repeat; two checkouts at different paths, or one more
+       environment variable, or another thread count, do not. Reverted (7dd77a6)
+   * - The cells and nets that the tree-stage repair adds made again in order of
+       place once they are legal (flow/canonical.tcl, commit 0f2cae3): the same
+       masters, places, modules and connections, the same names and object numbers,
+       each given by place; the global route stage's two repairs the same way
+     - Tree stage from one placed database: two stock runs in one folder differ; two
+       runs with the change, in checkouts at different paths, write byte-identical
+       databases
+   * - The whole of ``make signoff`` in two clean clones at different paths
+       (runs canon1223 and canon1223b)
+     - Byte-identical databases at every stage of 1.0, from synthesis to
+       6_final.odb, and identical LEF, SDC, Liberty and netlist views. The SPEF
+       views differ in their date line, the GDS views in 952 bytes from the
+       library header's date stamp on
+   * - The same, with the ECO route's fix (commit 49349e5), for 1.1
+     - Byte-identical 1.1 databases at every stage, identical views
+
+Each repair reports what it made again::
+
+    [INFO FLW-0979] tree stage repair: 952 added cells and 952 added nets made again in order of place, 939 cells renamed, 0 ties.
+    [INFO FLW-0979] global route stage repair: 23 added cells and 23 added nets made again in order of place, 18 cells renamed, 0 ties.
+    [INFO FLW-0979] global route stage repair: 163 added cells and 163 added nets made again in order of place, 157 cells renamed, 0 ties.
+
+A tie of place (two added cells at one place) would leave the order open and is
+reported as a warning (FLW-0976); none occurred. The global route stage's pin access
+writes its access points in an order that follows its threads. In some pairs of
+runs this shows as a few hundred differing bytes of 5_1_grt.odb, a few dozen of
+which stay in the later databases; the detailed route computes access points of its
+own, and its wires, the DEF and the views came out identical in every pair. Every
+repeat was made at 8 threads. In the earlier trials a 4-thread tree stage gave
+another database than an 8-thread one, and no repeat at another thread count was
+made, so ``NUM_CORES`` stays at its default of 8 for a rebuild to match the views.
+
+The proof is a third clean checkout, of commit c9f4ce9 (the release runs' commit,
+with the views and recorded figures committed), at another path and with an empty
+build folder: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` (run ``canonclean1223``,
+4,542 s, with CI and a release run beside it) ended:
+
+.. list-table:: Run canonclean1223
    :header-rows: 1
 
    * - Release
      - Sign-off
      - Own checks
-     - Figures
    * - 1.0
-     - ``SIGNOFF FAIL dardanelle_gbt: 29 passed; failed: rebuilt``
+     - ``SIGNOFF PASS dardanelle_gbt: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``rebuilt`` 7 of 7
      - pass
-     - setup +3.1 ps, hold +5.1 ps, wire length 350,157 um, 72.06 mW
    * - 1.1
-     - ``SIGNOFF FAIL dardanelle_gbt_skip: 30 passed; failed: rebuilt``
+     - ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna,
+       levels, faults``, ``rebuilt`` 7 of 7
      - pass
-     - setup +3.2 ps, hold +5.1 ps, wire length 352,738 um, 72.09 mW;
-       frozen passes (cells_moved 0, added 156, nets rerouted 390)
 
-Every check but ``rebuilt`` passed, ``record`` included, so the figures lie within
-2% of the recorded ones. ``rebuilt`` failed on every Liberty view and both SDC views
-of each release. The largest differences are in clock-to-output arcs: the
-``hin_tready`` rise at SS read 449.9 ps in the committed 1.0 view and 444.9 ps in the
-rebuilt one (1.1%), and the SDC views' clock insertion and port budgets move by
-similar amounts.
+Its databases match those of canon1223: byte-identical through the tree stage,
+and from the global route stage on they differ in a few bytes (280 of
+5_1_grt.odb, 44 of 5_route.odb, 50 of the 1.1 6_final.odb), which by their place
+in the file belong to the pin-access data that the global route stage writes in
+thread order. The DEF written from each 5_route.odb is identical, and so are the
+views, which is what ``rebuilt`` compares.
 
-The tree stage was run again and again from one placed database:
+Earlier ECOs
+------------
 
-.. list-table:: Tree-stage repeats from one placed database (SHA-1 of 4_1_cts.odb)
-   :header-rows: 1
+On run rebuild1223's database, made with the flow before commit 0f2cae3, the same
+script gave the same netlist change (run ``skip1223``). Its route kept the near
+nets' wires, needed five iterations (markers 1,165, 254, 249, 61, 0) and 10 min 15 s,
+and rerouted 401 nets; its timing ECO found nothing to mend (setup +3.9 ps, hold
++5.1 ps at sign-off). ``signoff run signoff/dardanelle_gbt_skip.toml --release``
+from commit 1787ec9 ended ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed`` on it, and
+1787ec9 held its views. That database cannot be rebuilt from a clean checkout, so
+its views are replaced by those of run canonskip1223.
 
-   * - Set-up
-     - Result
-   * - stock, twice, same folder
-     - two different databases
-   * - address randomisation off (``setarch -R``), twice, same folder, 4 threads
-     - identical
-   * - the same, twice, 8 threads
-     - identical, but not equal to the 4-thread result
-   * - the same, 8 threads, one more environment variable of 3,000 characters
-     - different
-   * - address randomisation off, a fixed-length link for the checkout and a cleared
-       environment, in two checkouts at different paths, 8 threads
-     - different
-   * - address randomisation off, 1 thread, two checkouts at different paths
-     - different
-
-So the tree stage's result follows the process's heap layout, which the
-environment, the paths and the threads' timing all move. No setting of the flow
-made two checkouts agree, and the wrapper that was tried is reverted (commit
-7dd77a6). The views of each release are therefore the views of its named run
-(rebuild1223 and skip1223), and ``rebuilt`` passes only on those databases.
-
-The earlier ECO on run rebuild1222
-----------------------------------
-
-On the machine before this one, the same script on run rebuild1222's database (from
-commit 2787ca2) gave the same netlist change (156 cells, 34 rewired inputs, no cell
-moved). Its route needed seven iterations (markers 1,351, 251, 226, 66, 1, 1, 0) and
-34 minutes beside a sign-off run, wire length 352,738 um. Its sign-off passed every
-check of the design (frozen with 385 nets rerouted); it failed ``rebuilt`` and
-``record``, because the views and the recorded figures were not yet committed, and
-no release run was made on it. Its views are replaced by those of run skip1223.
+On the machine before this one, the script on run rebuild1222's database (from
+commit 2787ca2) gave the same netlist change too. Its route needed seven iterations
+(markers 1,351, 251, 226, 66, 1, 1, 0) and 34 minutes beside a sign-off run, wire
+length 352,738 um. Its sign-off passed every check of the design; no release run was
+made on it.

@@ -30,3 +30,9 @@ rebuild1223,sign-off,3.1,0,5.1,0,0,8141.5,55.2,"1.0 rebuilt by make final from a
 skip1223_route,ECO detailed route,,,,,0,,,"eco/skip/functional.tcl and flow/eco_route.tcl on rebuild1223's 6_final.odb: 156 cells added, 34 register inputs rewired, no 1.0 cell moved; markers 1,165, 254, 249, 61, 0; route 10 min 15 s on 8 threads; wire length 352,846 um; see eco_skip.rst"
 skip1223,sign-off,3.9,0,5.1,0,0,8163.2,55.3,"release 1.1: --record run 28 passed (rebuilt failed on the views of rebuild1222's ECO, then views rebuilt and committed); --release from 1787ec9: SIGNOFF PASS dardanelle_gbt_skip 31 passed, frozen cells moved 0, added 156, nets rerouted 401; own checks pass; wire length 352,841 um, 72.09 mW"
 clean1223,sign-off,3.2,0,5.1,0,0,,,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean clone of 7dd77a6 with an empty build folder, 4,583 s: 1.0 29 passed, 1.1 30 passed (frozen: moved 0, added 156, nets rerouted 390), own checks pass for both; rebuilt failed for both, views up to 5 ps (1.1%) from the committed ones, since rebuilds are not repeatable (eco_skip.rst, Repeatability); 1.0 setup +3.1 ps"
+canon1223,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"1.0 built by make signoff NUM_CORES=8 on a clean clone of 0f2cae3 (tree-stage and global-route repairs made again in order of place, flow/canonical.tcl): flow about 32 min (detailed route 17 min 34 s); sign-off 28 passed, rebuilt failed against the views of rebuild1223, own checks pass; its views committed (3736a9e); --record from 3736a9e SIGNOFF PASS dardanelle_gbt 29 passed; --release from c9f4ce9 SIGNOFF PASS dardanelle_gbt 30 passed; wire length 350,064 um, 72.07 mW; start database of 1.1"
+canon1223b,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"the same make signoff on a second clean clone at a longer path, started when canon1223's detailed route ended: every 1.0 database byte-identical to canon1223's from synthesis to 6_final.odb, and, after 49349e5, every 1.1 database too; LEF, SDC, Liberty and netlist views identical for both releases (SPEF and GDS differ in date stamps)"
+canonskip1223_stop,ECO detailed route (stopped),,,,,,,,"eco/skip/functional.tcl and flow/eco_route.tcl at 0f2cae3 on canon1223's 6_final.odb, near nets keeping their 1.0 wires: DRT-1231 (scan input scanner/left_sum[0][23]/SI has no access point) in the second iteration; the same in canon1223b"
+canonskip1223_route,ECO detailed route,,,,,0,,,"the ECO route with the near nets' wires taken off (49349e5): 156 cells, 253 changed nets, 9,066 guided nets of which 8,813 near nets routed afresh; markers 6,726, 385, 201, 7, 0; 11 min 8 s on 8 threads; timing ECO resized 7 cells (6 rec_ setup, 1 scan hold); see eco_skip.rst"
+canonskip1223,sign-off,3.0,0,3.9,0,0,8163.2,55.3,"release 1.1 on canon1223: make signoff in the clean clone 29 passed, rebuilt failed against the views of skip1223; views committed (3736a9e); --record from 3736a9e SIGNOFF PASS dardanelle_gbt_skip 30 passed; --release from c9f4ce9 SIGNOFF PASS dardanelle_gbt_skip 31 passed, frozen cells moved 0, added 156, resized 7, nets rerouted 6,979; own checks pass; wire length 352,529 um, 72.10 mW"
+canonclean1223,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean checkout of c9f4ce9 at a third path, empty build folder, lock compared: exit 0 after 4,542 s; SIGNOFF PASS dardanelle_gbt 30 passed and SIGNOFF PASS dardanelle_gbt_skip 31 passed, rebuilt 7 of 7 for each, own checks pass for both; databases match canon1223's (same DEF and views; a few bytes of pin-access data differ from the global route stage on); 1.1 setup +3.0 ps, hold +3.9 ps"

@@ -11,44 +11,43 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 
 <img src="runs/layout_units.png" width="640" alt="release database, cells coloured by unit, with the eight SRAM banks outlined">
 
-Release 1.0 is signed off. `make signoff` on a clean checkout of commit
-77f896e5b93d0609fe30803cc4ff66c435bb63d0 (77f896e), from an empty `build/`
-with 8 threads, built every stage to GDS, ran the whole sign-off in both modes
-at SS, TT and FF and the project's own checks in 56 minutes on the machine of
-that run, and ended `SIGNOFF PASS dardanelle_gbt: 28 passed`
-(runs/release.rst). The RTL and the outline were frozen at da430a9. Every
-figure below comes from that run, variant `base`. The repository carries no
-release tags, so each release is named by its commit. The release notes are in
-doc/release.rst.
+Both releases are signed off on databases that a clean checkout rebuilds with the
+same cells, placement, wiring and views. `make signoff NUM_CORES=8
+SIGNOFF_JOBS=8` on a clean checkout of commit
+c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (c9f4ce9), from an empty `build/`,
+built every stage of both releases, their views, both sign-off runs and the
+project's own checks in 4,542 s (76 minutes) and ended `SIGNOFF PASS
+dardanelle_gbt: 30 passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`,
+with every own check passing (run canonclean1223). `signoff run --release` from
+the same commit, with the lock and the recorded figures compared, ended `SIGNOFF
+PASS dardanelle_gbt: 30 passed` for 1.0 and `SIGNOFF PASS dardanelle_gbt_skip:
+31 passed` for 1.1. The repository carries no release tags, so each release is
+named by its commit. The release notes are in doc/release.rst.
+
+Release 1.0 was first signed off at commit 77f896e5b93d0609fe30803cc4ff66c435bb63d0
+(77f896e), `SIGNOFF PASS dardanelle_gbt: 28 passed` (runs/release.rst), with the
+RTL and the outline frozen at da430a9. Its database could not be rebuilt: OpenROAD's
+repairs numbered the cells that they add in an order that follows heap addresses,
+so each rebuild routed differently and its views failed `rebuilt`. The flow now
+makes those cells again in order of place (flow/canonical.tcl), and the 1.0
+database of the hand-off is the rebuild of run canon1223 with that flow; the RTL,
+constraints, floorplan and the rest of the flow are unchanged.
 
 Release 1.1 adds the skip masks `CHILD_SKIP` (0x05) and `SIBLING_SKIP` (0x06)
 and reads revision 2 in `ID[15:8]`. It is a functional ECO on the routed 1.0
 layout (runs/eco_skip.rst): 156 cells added in free sites, 34 register inputs
-rewired, no 1.0 cell moved. `signoff run signoff/dardanelle_gbt_skip.toml
---release` on its database (run skip1223) from commit
-1787ec967878b51b390734f563efcd2625028a3f (1787ec9) ended `SIGNOFF PASS
-dardanelle_gbt_skip: 31 passed`, with `frozen` at cells_moved 0. Its start
-database is a rebuild of 1.0 on the present machine (run rebuild1223, `SIGNOFF
-PASS dardanelle_gbt: 30 passed`), since the machine of the 1.0 release run was
-replaced.
+rewired, no 1.0 cell moved, 7 resized by the timing ECO (run canonskip1223).
 
-| Figure, sign-off at SS unless named | 1.0, run rebuild1223 | 1.1, run skip1223 |
+| Figure, sign-off at SS unless named | 1.0, run canon1223 | 1.1, run canonskip1223 |
 | --- | --- | --- |
-| Setup, func | +3.1 ps | +3.9 ps |
-| Hold, worst of SS, TT and FF | +5.1 ps (FF) | +5.1 ps (FF) |
+| Setup, func | +3.2 ps | +3.0 ps |
+| Hold, worst of SS, TT and FF | +4.7 ps (SS, shift) | +3.9 ps (SS, shift) |
 | Cells, synthesized and placed | 53,786 and 55,262 | 54,234 and 55,418 |
-| Wire length | 350,257 um | 352,841 um |
-| Power, workload, TT | 72.06 mW | 72.09 mW |
-| Cells added, moved, removed, resized against 1.0 | | 156, 0, 0, 0 |
+| Wire length | 350,064 um | 352,529 um |
+| Power, workload, TT | 72.07 mW | 72.10 mW |
+| Cells added, moved, removed, resized against 1.0 | | 156, 0, 0, 7 |
 
-Open: a rebuild is not repeatable, since OpenROAD's tree stage orders objects by
-heap address, so `make signoff` on a clean checkout builds views that differ from
-the committed ones (by up to 5 ps, 1.1%, in the clock-to-output of `hin_tready`) and fails
-`rebuilt` for both releases
-(run clean1223 in runs/table.csv). The committed views are those of runs rebuild1223 and
-skip1223 (doc/release.rst, Open items).
-
-The table below holds the 1.0 release run's figures.
+The table below holds the figures of the first 1.0 release run (commit 77f896e); those of the present databases are in the table above.
 
 ## Targets and results
 
@@ -83,7 +82,7 @@ figures rest on typical-only views, the ECO stage mends setup only by
 threshold-voltage swaps, and the ingress input paths remain the closest to
 their limit.
 
-Pictures of the release database: [units](runs/layout_units.png),
+Pictures of the first 1.0 release database (commit 77f896e): [units](runs/layout_units.png),
 [routing on M4 to M7](runs/layout_routing.png),
 [a lane channel](runs/layout_lane_channel.png) and
 [the parent channel](runs/layout_parent_channel.png).
