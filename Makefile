@@ -86,3 +86,4 @@ include scripts/views.mk
 include tb/unit/unit.mk
 include flow/flow.mk
 include eco/skip.mk
+include speed1200/speed1200.mk

@@ -7,7 +7,8 @@ read_db $::env(CHECK_DB)
 
 set mode $::env(CHECK_MODE)
 set ::env(SCAN_EN_FREE) [expr {$mode eq "flow"}]
-set sdc [dict get {func constraints/func.sdc flow constraints/func.sdc shift constraints/shift.sdc} $mode]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc $sdc_dir/[dict get {func func.sdc flow func.sdc shift shift.sdc} $mode]
 if {[info exists ::env(CHECK_SDC)]} {
   set sdc $::env(CHECK_SDC)
 }

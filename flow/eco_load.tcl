@@ -36,7 +36,7 @@ read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 # the parasitics, since the port budgets' reference register is chosen when they are read.
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_EN_FREE)
-read_sdc constraints/$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc slacks {label} {

@@ -10,6 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
+# The design configuration and the constraints' folder; the speed grade names its own
+# (speed1200/speed1200.mk), and these defaults leave the stamps of 1.0 and 1.1 as they were.
+FLOW_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_SDC_DIR ?= $(FLOW_ROOT)/constraints
 
 # The platform sets DONT_USE_CELLS with '=', so it must come on the command line. DFFHQx4
 # has no scan twin; SDF* stays barred in synthesis only, so that repair can size scan flops.
@@ -24,20 +28,21 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dardanelle_gbt/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # FLOW_EXTRA_VARS passes further settings to the flow for one run, and counts in the stamps.
-ORFS_VARS = DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk PROJECT_ROOT=$(FLOW_ROOT) \
+ORFS_VARS = DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(FLOW_RTL)" $(FLOW_EXTRA_VARS)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 ORFS = cd $(FLOW_ROOT) && $(ORFS_MAKE)
 
 # inputs of each stage besides the previous stamp
-SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/constraints/*) $(FLOW_ROOT)/flow/config.mk
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl canonical.tcl)
-ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl canonical.tcl)
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl)
-FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
+# (*_EXTRA: a variant's own hooks, empty for 1.0 and 1.1)
+SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_SDC_DIR)/*) $(FLOW_CONFIG) $(SYNTH_EXTRA)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl) $(FLOORPLAN_EXTRA)
+PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl) $(PLACE_EXTRA)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl canonical.tcl) $(CTS_EXTRA)
+ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl canonical.tcl) $(ROUTE_EXTRA)
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl) $(ECO_EXTRA)
+FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl $(FINAL_EXTRA)
 
 # $(call flow_stage,name,previous,files,do-targets,result): run the targets when the sum
 # of the previous stamp, the files, the variables and the tools' versions differs from the

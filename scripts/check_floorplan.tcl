@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)
 set ::env(SCAN_EN_FREE) 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 
 set failures 0
 proc check {ok message} {

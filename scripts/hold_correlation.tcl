@@ -16,7 +16,7 @@ read_db $::env(HOLD_DB)
 # the flow's constraints: functional, scan_en free, port budgets against the built tree
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(HOLD_SPEF)]} {

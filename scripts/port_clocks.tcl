@@ -28,7 +28,7 @@ if {$spef ne ""} {
 # functional constraints, port budgets against the built tree
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 if {$spef eq ""} {

@@ -66,7 +66,7 @@ if {[llength $unannotated]} {
 # functional constraints on the built tree, timed as sign-off times them
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -84,7 +84,7 @@ puts "timing record, corner $corner"
 puts "database    $database"
 puts "parasitics  $spef"
 puts "libraries   ASAP7 LVT, RVT and SLVT at $corner (NLDM), SRAM typical views derated 10%"
-puts "constraints constraints/func.sdc, scan_en low, clocks propagated, 5% OCV"
+puts "constraints [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc, scan_en low, clocks propagated, 5% OCV"
 puts ""
 
 # clock arrival by group

@@ -4,11 +4,11 @@
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$sdc_dir/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$sdc_dir/shift.sdc"]
 
 # memories
 [[macro]]

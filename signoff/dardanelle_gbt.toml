@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 variant = "base"
 stage = "6_final"
+sdc_dir = "constraints"
 
 [files]
 synth = "build/flow/results/asap7/dardanelle_gbt/$variant/1_2_yosys.v"

@@ -7,6 +7,7 @@ design = "eco/skip/design.json"
 [vars]
 variant = "skip"
 stage = "6_final"
+sdc_dir = "constraints"
 
 [files]
 synth = "build/flow/results/asap7/dardanelle_gbt/$variant/1_2_yosys.v"

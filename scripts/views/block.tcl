@@ -53,7 +53,7 @@ foreach command {::set_driving_cell ::sta::set_driving_cell} {
   }
 }
 # Sourced rather than read_sdc, so that each command keeps its file and line.
-uplevel #0 [list source constraints/$mode.sdc]
+uplevel #0 [list source [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc]
 foreach command {::set_driving_cell ::sta::set_driving_cell} {
   rename $command {}
   rename ${command}_views_held $command

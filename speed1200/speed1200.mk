@@ -1,0 +1,59 @@
+# Speed grade 1200 (833.3 ps): its own RTL (the 1.1 RTL with speed1200/rtl.patch), its own
+# constraints (constraints/ with speed1200/constraints.patch), its own flow settings
+# (speed1200/config.mk, which includes 1.0's) and hooks, built as flow variant speed1200.
+# 1.0's and 1.1's files, stamps and databases are not touched.
+
+SPEED_CONFIG := signoff/dardanelle_gbt_1200.toml
+SPEED_VARIANT ?= speed1200
+SPEED_DIR := build/speed1200
+SPEED_RTL := $(SPEED_DIR)/rtl
+SPEED_SDC := $(SPEED_DIR)/constraints
+SPEED_JOBS ?= 8
+
+.PHONY: speed-rtl speed-constraints
+
+# The copies are laid again on every call; their content, not their dates, decides what
+# the stamped flow stages redo.
+speed-rtl: skip-rtl
+	rm -rf $(SPEED_RTL)
+	mkdir -p $(SPEED_RTL)
+	cp -r $(SKIP_RTL)/. $(SPEED_RTL)/
+	if [ -s speed1200/rtl.patch ]; then patch -p2 -s -d $(SPEED_RTL) < speed1200/rtl.patch; fi
+
+speed-constraints:
+	rm -rf $(SPEED_SDC)
+	mkdir -p $(SPEED_SDC)
+	cp constraints/*.sdc constraints/*.tcl $(SPEED_SDC)/
+	patch -p1 -s -d $(SPEED_SDC) < speed1200/constraints.patch
+
+# make speed STAGE=place: a flow stage of the speed grade. SPEED_VERILOG names the RTL;
+# the trial (SPEED_VARIANT=trial1200 SPEED_TRIAL=1) reads the 1.1 RTL unchanged.
+SPEED_TRIAL ?=
+SPEED_VERILOG = $(sort $(wildcard $(abspath $(if $(SPEED_TRIAL),$(SKIP_RTL),$(SPEED_RTL)))/*.sv))
+SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed1200/config.mk \
+  FLOW_SDC_DIR=$(FLOW_ROOT)/$(SPEED_SDC) SDC_DIR=$(SPEED_SDC) \
+  FLOORPLAN_EXTRA="$(SPEED_FLOORPLAN_HOOKS)" PLACE_EXTRA="$(SPEED_PLACE_HOOKS)" \
+  CTS_EXTRA="$(SPEED_CTS_HOOKS)" ROUTE_EXTRA="$(SPEED_ROUTE_HOOKS)" \
+  ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)"
+SPEED_FLOORPLAN_HOOKS =
+SPEED_PLACE_HOOKS =
+SPEED_CTS_HOOKS =
+SPEED_ROUTE_HOOKS =
+SPEED_ECO_HOOKS =
+SPEED_FINAL_HOOKS =
+STAGE ?= place
+.PHONY: speed
+speed: speed-rtl speed-constraints
+	$(MAKE) --no-print-directory $(STAGE) $(SPEED_FLOW_VARS) VERILOG_FILES="$(SPEED_VERILOG)"
+
+# The locked bench of release 1.1 (tb/ with eco/skip/tb.patch, build/skip/src) on the
+# speed grade's RTL.
+.PHONY: speed-src speed-bench speed-ci-function
+speed-src: skip-src speed-rtl speed-constraints
+
+speed-bench: speed-src
+	signoff run $(SPEED_CONFIG) --only lock,design,bench --out build/signoff/speed-bench
+
+speed-ci-function: speed-src
+	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
+	  -j $(SPEED_JOBS)
