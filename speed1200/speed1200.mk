@@ -1,4 +1,4 @@
-# Speed grade 1200 (833.3 ps): its own RTL (the 1.1 RTL with speed1200/rtl.patch), its own
+# Speed grade 1200 (833.3 ps): its own RTL (the 1.1 RTL with speed1200/rtl_*.patch, in order), its own
 # constraints (constraints/ with speed1200/constraints.patch), its own flow settings
 # (speed1200/config.mk, which includes 1.0's) and hooks, built as flow variant speed1200.
 # 1.0's and 1.1's files, stamps and databases are not touched.
@@ -9,6 +9,7 @@ SPEED_DIR := build/speed1200
 SPEED_RTL := $(SPEED_DIR)/rtl
 SPEED_SDC := $(SPEED_DIR)/constraints
 SPEED_JOBS ?= 8
+SPEED_RTL_PATCHES := $(sort $(wildcard speed1200/rtl_*.patch))
 
 .PHONY: speed-rtl speed-constraints
 
@@ -18,7 +19,7 @@ speed-rtl: skip-rtl
 	rm -rf $(SPEED_RTL)
 	mkdir -p $(SPEED_RTL)
 	cp -r $(SKIP_RTL)/. $(SPEED_RTL)/
-	if [ -s speed1200/rtl.patch ]; then patch -p2 -s -d $(SPEED_RTL) < speed1200/rtl.patch; fi
+	for patch in $(SPEED_RTL_PATCHES); do patch -p2 -s -d $(SPEED_RTL) < $$patch; done
 
 speed-constraints:
 	rm -rf $(SPEED_SDC)
