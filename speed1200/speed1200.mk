@@ -58,3 +58,15 @@ speed-bench: speed-src
 speed-ci-function: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
 	  -j $(SPEED_JOBS)
+
+# Worst setup path of each class, SS, func mode, on a placed or clock-tree database
+CLASSES_STAGE ?= 3_place
+CLASSES_DB ?= $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/$(CLASSES_STAGE).odb
+.PHONY: speed-paths
+speed-paths: speed-constraints
+	@test -f $(CLASSES_DB) || { echo "path_classes: FAIL, no $(CLASSES_DB)"; exit 1; }
+	@cd $(FLOW_ROOT) && CLASSES_DB=$(CLASSES_DB) SDC_DIR=$(SPEED_SDC) $(ORFS_MAKE) FLOW_VARIANT=$(SPEED_VARIANT) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/speed1200/config.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/speed1200/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(CLASSES_STAGE) > /dev/null \
+	  || { echo "path_classes: FAIL, see the run's log"; exit 1; }
+	@sed -n '/^path classes at/,/^path_classes:/p' $(FLOW_WORK)/logs/asap7/dardanelle_gbt/$(SPEED_VARIANT)/path_classes_$(CLASSES_STAGE).log

@@ -1,7 +1,8 @@
 // Unit testbench of gbt_fp_div against NumPy vectors from gain_vectors.py
-module gbt_fp_div_unit_tb;
+module gbt_fp_div_unit_tb #(
+  parameter int LATENCY = 15
+);
 
-  localparam int LATENCY = 15;
   localparam int MAX_VECTORS = 1 << 20;
   localparam int REPORT_LIMIT = 20;
 

@@ -1,8 +1,9 @@
 // Unit testbench of gbt_gain against NumPy vectors from gain_vectors.py
-module gbt_gain_unit_tb;
+module gbt_gain_unit_tb #(
+  parameter int LATENCY = 21
+);
 
   localparam int TAG_WIDTH = 16;
-  localparam int LATENCY = 21;
   localparam int MAX_VECTORS = 1 << 20;
   localparam int REPORT_LIMIT = 20;
 
