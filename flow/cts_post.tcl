@@ -171,6 +171,11 @@ foreach entry $::macro_clock_pins {
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
+# a variant's own clock edits, ahead of the port budgets
+if {[info exists ::env(CTS_EDGE_TCL)]} {
+  source $::env(CTS_EDGE_TCL)
+}
+
 # Port budgets count from the mean register clock arrival once the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -11,3 +11,6 @@ SPEED_SCRIPTS = $(PROJECT_ROOT)/speed1200
 export SDC_DIR = build/speed1200/constraints
 export SDC_FILE = $(PROJECT_ROOT)/$(SDC_DIR)/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# clock tree: repeaters on long leaf feeds (speed1200/cts_edge.tcl)
+export CTS_EDGE_TCL = $(SPEED_SCRIPTS)/cts_edge.tcl

@@ -13,6 +13,8 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the tree stage estimates clock wires on M5
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set period [expr {[get_property [get_clocks clk] period]}]
