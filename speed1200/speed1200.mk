@@ -9,6 +9,8 @@ SPEED_DIR := build/speed1200
 SPEED_RTL := $(SPEED_DIR)/rtl
 SPEED_SDC := $(SPEED_DIR)/constraints
 SPEED_JOBS ?= 8
+# the speed grade's gain unit latency (the divider keeps 15)
+SPEED_GAIN_LATENCY := 23
 SPEED_RTL_PATCHES := $(sort $(wildcard speed1200/rtl_*.patch))
 
 .PHONY: speed-rtl speed-constraints
@@ -70,3 +72,9 @@ speed-paths: speed-constraints
 	  RUN_SCRIPT=$(FLOW_ROOT)/speed1200/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(CLASSES_STAGE) > /dev/null \
 	  || { echo "path_classes: FAIL, see the run's log"; exit 1; }
 	@sed -n '/^path classes at/,/^path_classes:/p' $(FLOW_WORK)/logs/asap7/dardanelle_gbt/$(SPEED_VARIANT)/path_classes_$(CLASSES_STAGE).log
+
+# unit benches on the speed grade's RTL at its latencies
+.PHONY: speed-unit
+speed-unit: speed-rtl
+	$(MAKE) --no-print-directory unit-gain unit-div UNIT_RTL=$(SPEED_RTL) UNIT_BUILD=build/unit-speed1200 \
+	  UNIT_GAIN_LATENCY=$(SPEED_GAIN_LATENCY)
