@@ -11,3 +11,6 @@ SPEED_SCRIPTS = $(PROJECT_ROOT)/speed1200
 export SDC_DIR = build/speed1200/constraints
 export SDC_FILE = $(PROJECT_ROOT)/$(SDC_DIR)/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# placement: spare cells go in before the scan chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(SPEED_SCRIPTS)/global_place_post.tcl

@@ -37,7 +37,7 @@ SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed12
   CTS_EXTRA="$(SPEED_CTS_HOOKS)" ROUTE_EXTRA="$(SPEED_ROUTE_HOOKS)" \
   ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)"
 SPEED_FLOORPLAN_HOOKS =
-SPEED_PLACE_HOOKS =
+SPEED_PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,global_place_post.tcl spares.tcl)
 SPEED_CTS_HOOKS =
 SPEED_ROUTE_HOOKS =
 SPEED_ECO_HOOKS =
@@ -58,3 +58,31 @@ speed-bench: speed-src
 speed-ci-function: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
 	  -j $(SPEED_JOBS)
+
+# Spare cells in a database: the count by kind and region with its checks, and the list
+# for the integration notes. DB names the database, by default the variant's placement.
+SPARE_DB = $(if $(filter command line,$(origin DB)),$(DB),$(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/3_place.odb)
+SPARE_BAD_DB ?= $(FLOW_WORK)/results/asap7/dardanelle_gbt/trial1200/3_place.odb
+SPARE_LIST ?= doc/spares_1200.rst
+.PHONY: speed-spares speed-spares-bad speed-spare-list
+speed-spares:
+	@test -f $(SPARE_DB) || { echo "speed-spares: FAIL, no $(SPARE_DB)"; exit 1; }
+	SPARE_DB=$(SPARE_DB) openroad -exit -no_splash -no_init speed1200/count_spares.tcl 2>&1 \
+	  | grep -v '^\[INFO ODB'
+
+# The trial placement has no spares, so the count must fail on it, on the count floor.
+speed-spares-bad:
+	@test -f $(SPARE_BAD_DB) || { echo "speed-spares-bad: FAIL, no $(SPARE_BAD_DB)"; exit 1; }
+	@mkdir -p $(SPEED_DIR)
+	@if SPARE_DB=$(SPARE_BAD_DB) openroad -exit -no_splash -no_init speed1200/count_spares.tcl \
+	    > $(SPEED_DIR)/spares_bad.log 2>&1; then \
+	  echo "speed-spares-bad: FAIL, the count passes on $(SPARE_BAD_DB)"; exit 1; \
+	fi; \
+	grep '^FAIL: 0 spares' $(SPEED_DIR)/spares_bad.log \
+	  || { echo "speed-spares-bad: FAIL, the count did not fail on its floor"; exit 1; }; \
+	echo "speed-spares-bad: PASS, the count fails without spares"
+
+speed-spare-list:
+	@test -f $(SPARE_DB) || { echo "speed-spare-list: FAIL, no $(SPARE_DB)"; exit 1; }
+	SPARE_DB=$(SPARE_DB) SPARE_DB_NAME="$(patsubst $(FLOW_WORK)/%,build/flow/%,$(SPARE_DB))" SPARE_LIST=$(SPARE_LIST) \
+	  openroad -exit -no_splash -no_init speed1200/list_spares.tcl 2>&1 | grep -v '^\[INFO ODB'
