@@ -85,10 +85,10 @@ while 1 {
   set pitch [expr {$pitch * 0.97}]
 }
 
-proc nearest_flop {x y} {
+proc nearest_flop {flops x y} {
   set best NULL
   set best_distance 0
-  foreach flop $::scan_flops {
+  foreach flop $flops {
     lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -144,7 +144,7 @@ foreach site $sites {
   # chain stitch its scan input and output.
   set flop [odb::dbInst_create $block $flop_master "${prefix}_flop"]
   lassign [list $x [[$placed_row getBBox] yMin]] flop_x flop_y
-  set enable [[[nearest_flop $flop_x $flop_y] findITerm SE] getNet]
+  set enable [[[nearest_flop $scan_flops $flop_x $flop_y] findITerm SE] getNet]
   [$flop findITerm CLK] connect $clock
   [$flop findITerm D] connect $low
   [$flop findITerm SE] connect $enable
