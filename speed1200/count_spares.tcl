@@ -14,7 +14,8 @@ proc check {ok message} {
   }
 }
 proc first {items} {
-  return [expr {[llength $items] ? ": [lrange $items 0 9]" : ""}]
+  set items [lsort -unique $items]
+  return [expr {[llength $items] ? ": [llength $items], such as [lrange $items 0 9]" : ""}]
 }
 
 proc is_repeater {inst} {
@@ -48,9 +49,17 @@ proc from_port {net name} {
   set source [source_of $net]
   return [expr {$source ne "NULL" && [is_port $source] && [$source getName] eq $name}]
 }
+# A tie must drive the pin directly; through a buffer or inverter the pin is logic.
 proc from_tie {net} {
-  set source [source_of $net]
-  return [expr {$source ne "NULL" && ![is_port $source] && [regexp {^TIE(LO|HI)} [[[$source getInst] getMaster] getName]]}]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [regexp {^TIE(LO|HI)} [[[$pin getInst] getMaster] getName]]
+    }
+  }
+  return 0
 }
 
 # cells, counted as the floorplan check counts them
@@ -142,7 +151,11 @@ foreach inst $spares {
       if {![from_tie $net]} {
         lappend untied "$name/[[$pin getMTerm] getName]"
       } elseif {[$net isDoNotTouch]} {
-        set tie [[source_of $net] getInst]
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set tie [$driver getInst]
+          }
+        }
       } else {
         lappend touchable "[$net getName]"
       }
