@@ -649,6 +649,65 @@ that the seven flops cost, since the reset pins' faults can still be seen
 through the registers that the synchronizers reset. No ATPG run has been
 made, so the fault coverage itself is not known.
 
+Spare cells (speed grade 1200)
+------------------------------
+
+The base layers of speed grade 1200 carry spare cells for metal-only ECOs,
+about 1% of the cells. speed1200/spares.tcl places them after global placement,
+before the scan chains are stitched, in clusters on a regular grid over the
+standard-cell rows, so none sits inside an SRAM macro or its halo. Each cluster
+holds the cells below and is named by its grid column and row
+(``spare_C_R_...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per cluster
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``aoi``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - ``oai``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+Every gate input and the flop's D are on the cluster's tie net, and the gate
+outputs are open. The gates, the tie cell and the tie net are dont_touch, so
+the repairs of placement, tree and route leave them alone. An ECO must clear
+that mark before it rewires a spare, because odb refuses to connect or
+disconnect a pin of a dont_touch cell or net. The flop is left free: it takes
+``scan_en`` from the enable net of the nearest scan flop, sits on a ``clk``
+chain, and gets its clock from the nearest leaf of the ``clk`` tree. An ECO that uses it
+moves D from the tie to the new logic and keeps the flop on its chain, so
+full scan and the chain lengths do not change. Repair may size a spare flop
+like any other (one became ``SDFHx2_ASAP7_75t_R`` in the trial placement).
+
+The list of spare cells of speed grade 1200 gives every spare by name, kind,
+master and place. It is generated from a database by ``make speed-spare-list``
+and must be made again from the final database before hand-off.
+``make speed-spares DB=...`` counts the spares by kind and by ninth of the core
+and checks their ties, open outputs, dont_touch marks, enables, clocks and
+chains. It fails below 0.8% of the cells or on an empty ninth.
+
 Known limits
 ------------
 

@@ -36,3 +36,4 @@ canonskip1223_stop,ECO detailed route (stopped),,,,,,,,"eco/skip/functional.tcl 
 canonskip1223_route,ECO detailed route,,,,,0,,,"the ECO route with the near nets' wires taken off (49349e5): 156 cells, 253 changed nets, 9,066 guided nets of which 8,813 near nets routed afresh; markers 6,726, 385, 201, 7, 0; 11 min 8 s on 8 threads; timing ECO resized 7 cells (6 rec_ setup, 1 scan hold); see eco_skip.rst"
 canonskip1223,sign-off,3.0,0,3.9,0,0,8163.2,55.3,"release 1.1 on canon1223: make signoff in the clean clone 29 passed, rebuilt failed against the views of skip1223; views committed (3736a9e); --record from 3736a9e SIGNOFF PASS dardanelle_gbt_skip 30 passed; --release from c9f4ce9 SIGNOFF PASS dardanelle_gbt_skip 31 passed, frozen cells moved 0, added 156, resized 7, nets rerouted 6,979; own checks pass; wire length 352,529 um, 72.10 mW"
 canonclean1223,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean checkout of c9f4ce9 at a third path, empty build folder, lock compared: exit 0 after 4,542 s; SIGNOFF PASS dardanelle_gbt 30 passed and SIGNOFF PASS dardanelle_gbt_skip 31 passed, rebuilt 7 of 7 for each, own checks pass for both; databases match canon1223's (same DEF and views; a few bytes of pin-access data differ from the global route stage on); 1.1 setup +3.0 ps, hold +3.9 ps"
+sparetry,placement,-4.5,-8.1,-8.1,0.193,,,,"1.1 RTL at 833.3 ps with 560 spare cells in 56 clusters, trial1200 without spares met setup; see spares_1200.rst"

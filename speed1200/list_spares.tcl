@@ -43,11 +43,11 @@ puts $out ""
 puts $out "Spare cells of speed grade 1200"
 puts $out "==============================="
 puts $out ""
-puts $out "The base layers of speed grade 1200 carry [llength $rows] spare cells for metal-only ECOs,\
-in clusters on a regular grid over the standard-cell rows. The gates have their inputs on\
-the cluster's tie cell (``TIELOx1``, named ``spare_C_R_tie``) and their outputs open, and\
-are dont_touch. The flops are scan flops on the ``clk`` chains with D tied low, clocked\
-from the nearest leaf of the ``clk`` tree. Places are the lower left corner of each cell."
+puts $out "The base layers of speed grade 1200 carry [llength $rows] spare cells for metal-only ECOs, in"
+puts $out "clusters on a regular grid over the standard-cell rows. The gates have their inputs on"
+puts $out "their cluster's tie cell (``TIELOx1``, named ``spare_C_R_tie``) and their outputs open, and"
+puts $out "are dont_touch. The flops are scan flops on the ``clk`` chains with D tied low, clocked"
+puts $out "from the ``clk`` tree. Each place is the lower left corner of the cell."
 puts $out ""
 puts $out $rule
 puts $out [line $header $widths]
