@@ -59,6 +59,14 @@ enabled by ``scan_en``::
   pass: SLVT 22.8% of 54242 cells (at most 35%)
   flow-check: PASS
 
+``scripts/scan_shift.sh`` on the tree database shifted every chain with the spare
+flops in::
+
+  trace: 9 chains hold 8895 of 8895 scan flops
+  chain 0: 1065 flops, inverting, clock clk, shift pass
+  chain 8: 370 flops, non-inverting, clock ring_clk, shift pass
+  scan_shift: pass
+
 .. list-table::
    :header-rows: 1
 
