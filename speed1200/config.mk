@@ -12,5 +12,8 @@ export SDC_DIR = build/speed1200/constraints
 export SDC_FILE = $(PROJECT_ROOT)/$(SDC_DIR)/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# placement: spare cells go in before the scan chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(SPEED_SCRIPTS)/global_place_post.tcl
+
 # clock tree: repeaters on long leaf feeds (speed1200/cts_edge.tcl)
 export CTS_EDGE_TCL = $(SPEED_SCRIPTS)/cts_edge.tcl
