@@ -41,10 +41,11 @@ power-sources:
 	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/base/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
 	  openroad -exit -no_splash -no_init scripts/power_sources.tcl
 
-# Whole sign-off of release 1.0 and of the feature-skip ECO (release 1.1): every stage, the
-# command in both modes at SS, TT and FF, then the project's own checks (scan shift,
-# port-register clocks, floorplan, layers, utilization and SLVT share on the final
-# database, four-state reset). It fails when any of them fails.
+# Whole sign-off of release 1.0, of the feature-skip ECO (release 1.1) and of speed grade
+# 1200 (speed1200/speed1200.mk): every stage, the command in both modes at SS, TT and FF,
+# then the project's own checks (scan shift, port-register clocks, floorplan, layers,
+# utilization and SLVT share on the final database, four-state reset, and the speed
+# grade's spare cells). It fails when any of them fails.
 FLOW_VARIANT ?= base
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff/dardanelle_gbt
@@ -62,9 +63,12 @@ signoff: final
 	  "own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
 	skip=0; \
 	$(MAKE) skip-signoff || skip=1; \
+	speed=0; \
+	$(MAKE) speed-signoff || speed=1; \
 	echo "signoff: 1.0 $$([ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ] && echo pass || echo FAIL)," \
-	  "1.1 $$([ $$skip -eq 0 ] && echo pass || echo FAIL)"; \
-	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$skip -eq 0 ]
+	  "1.1 $$([ $$skip -eq 0 ] && echo pass || echo FAIL)," \
+	  "speed grade 1200 $$([ $$speed -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$skip -eq 0 ] && [ $$speed -eq 0 ]
 
 own-checks:
 	status=0; \

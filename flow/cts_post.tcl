@@ -189,5 +189,10 @@ canonical_begin
 repair_timing_helper
 detailed_placement
 canonical_end "tree stage repair"
+
+# a variant's own edits of the repaired tree stage
+if {[info exists ::env(CTS_REPAIRED_TCL)]} {
+  source $::env(CTS_REPAIRED_TCL)
+}
 check_placement -verbose
 global_connect

@@ -7,6 +7,7 @@
 VIEWS_VARIANT ?= $(FLOW_VARIANT)
 VIEWS_RELEASE_base := 1.0
 VIEWS_RELEASE_skip := 1.1
+VIEWS_RELEASE_speed1200 := 1.2
 VIEWS_RELEASE ?= $(VIEWS_RELEASE_$(VIEWS_VARIANT))
 VIEWS_DB ?= build/flow/results/asap7/dardanelle_gbt/$(VIEWS_VARIANT)/6_final.odb
 VIEWS_GDS ?= $(dir $(VIEWS_DB))6_final.gds

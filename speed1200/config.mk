@@ -17,3 +17,5 @@ export POST_GLOBAL_PLACE_TCL = $(SPEED_SCRIPTS)/global_place_post.tcl
 
 # clock tree: repeaters on long leaf feeds (speed1200/cts_edge.tcl)
 export CTS_EDGE_TCL = $(SPEED_SCRIPTS)/cts_edge.tcl
+# and port-input hold cells re-chosen for setup at SS (speed1200/cts_port_hold.tcl)
+export CTS_REPAIRED_TCL = $(SPEED_SCRIPTS)/cts_port_hold.tcl

@@ -40,7 +40,7 @@ SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed12
   ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)"
 SPEED_FLOORPLAN_HOOKS =
 SPEED_PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,global_place_post.tcl spares.tcl)
-SPEED_CTS_HOOKS = $(FLOW_ROOT)/speed1200/cts_edge.tcl
+SPEED_CTS_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,cts_edge.tcl cts_port_hold.tcl)
 SPEED_ROUTE_HOOKS =
 SPEED_ECO_HOOKS =
 SPEED_FINAL_HOOKS =
@@ -106,3 +106,50 @@ speed-spare-list:
 	@test -f $(SPARE_DB) || { echo "speed-spare-list: FAIL, no $(SPARE_DB)"; exit 1; }
 	SPARE_DB=$(SPARE_DB) SPARE_DB_NAME="$(patsubst $(FLOW_WORK)/%,build/flow/%,$(SPARE_DB))" SPARE_LIST=$(SPARE_LIST) \
 	  openroad -exit -no_splash -no_init speed1200/list_spares.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+# FF hold need of the ingress ports split into skew, OCV, uncertainty and library hold
+INGRESS_DB ?= $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/4_cts.odb
+.PHONY: speed-ingress
+speed-ingress: speed-constraints
+	@test -f $(INGRESS_DB) || { echo "ingress_hold: FAIL, no $(INGRESS_DB)"; exit 1; }
+	@cd $(FLOW_ROOT) && INGRESS_DB=$(INGRESS_DB) SDC_DIR=$(SPEED_SDC) $(ORFS_MAKE) FLOW_VARIANT=$(SPEED_VARIANT) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/speed1200/config.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/speed1200/ingress_hold.tcl RUN_LOG_NAME_STEM=ingress_hold > /dev/null \
+	  || { echo "ingress_hold: FAIL, see the run's log"; exit 1; }
+	@$(PYTHON) speed1200/ingress_hold.py $(FLOW_WORK)/logs/asap7/dardanelle_gbt/$(SPEED_VARIANT)/ingress_hold.log
+
+# Sign-off of the speed grade and the own checks on its final database. Its [frozen]
+# table starts from release 1.1's final database, which skip-final builds.
+SPEED_OUT = build/signoff/dardanelle_gbt_1200
+SPEED_RESULTS = $(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)
+SPEED_CHECKS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed1200/config.mk SDC_DIR=$(SPEED_SDC)
+.PHONY: speed-final speed-views speed-views-handoff speed-own-checks speed-signoff
+speed-final:
+	$(MAKE) --no-print-directory speed STAGE=final
+
+speed-views:
+	$(MAKE) --no-print-directory views $(SPEED_CHECKS)
+
+speed-views-handoff:
+	$(MAKE) --no-print-directory views-handoff $(SPEED_CHECKS)
+
+speed-own-checks: speed-constraints
+	status=0; \
+	$(MAKE) own-checks $(SPEED_CHECKS) SIGNOFF_OUT=$(SPEED_OUT) XCHECK_OUT=build/xcheck-speed1200 \
+	  CHECK_FLOORPLAN_DB=$(SPEED_RESULTS)/2_floorplan.odb || status=1; \
+	$(MAKE) speed-spares DB=$(SPEED_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) speed-spares-bad || status=1; \
+	echo "speed-own-checks: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+speed-signoff: speed-src skip-final
+	$(MAKE) --no-print-directory speed-final
+	views=0; \
+	$(MAKE) speed-views || views=1; \
+	status=0; \
+	signoff run $(SPEED_CONFIG) --out $(SPEED_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	own=0; \
+	$(MAKE) speed-own-checks || own=1; \
+	echo "speed-signoff: views $$([ $$views -eq 0 ] && echo pass || echo FAIL), sign-off run exit $$status," \
+	  "own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ]
