@@ -11,3 +11,6 @@ SPEED_SCRIPTS = $(PROJECT_ROOT)/speed1200
 export SDC_DIR = build/speed1200/constraints
 export SDC_FILE = $(PROJECT_ROOT)/$(SDC_DIR)/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# power grid: 1.0's with a denser M8 and more M9 over the lane strip (runs/grid_1200.rst)
+export PDN_TCL = $(SPEED_SCRIPTS)/pdn.tcl

@@ -36,7 +36,7 @@ SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed12
   FLOORPLAN_EXTRA="$(SPEED_FLOORPLAN_HOOKS)" PLACE_EXTRA="$(SPEED_PLACE_HOOKS)" \
   CTS_EXTRA="$(SPEED_CTS_HOOKS)" ROUTE_EXTRA="$(SPEED_ROUTE_HOOKS)" \
   ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)"
-SPEED_FLOORPLAN_HOOKS =
+SPEED_FLOORPLAN_HOOKS = speed1200/pdn.tcl
 SPEED_PLACE_HOOKS =
 SPEED_CTS_HOOKS =
 SPEED_ROUTE_HOOKS =
@@ -58,3 +58,4 @@ speed-bench: speed-src
 speed-ci-function: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
 	  -j $(SPEED_JOBS)
+
