@@ -59,3 +59,17 @@ speed-ci-function: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
 	  -j $(SPEED_JOBS)
 
+# Static IR drop of the speed grade's grid before a routed database of its own exists: a
+# copy of release 1.1's final database (the same function) whose supply wiring
+# speed1200/pdn.tcl rebuilds, judged as variant gridswap. Only the grid is the speed
+# grade's, while cells, wires and activity are 1.1's.
+GRID_SWAP_FROM ?= build/flow/results/asap7/dardanelle_gbt/skip
+GRID_SWAP_DIR := build/flow/results/asap7/dardanelle_gbt/gridswap
+.PHONY: speed-grid-ir
+speed-grid-ir: speed-src
+	mkdir -p $(GRID_SWAP_DIR)
+	cp $(addprefix $(GRID_SWAP_FROM)/,6_final.v 6_final.sdc 1_2_yosys.v) $(GRID_SWAP_DIR)/
+	REGRID_DB=$(GRID_SWAP_FROM)/6_final.odb REGRID_OUT=$(GRID_SWAP_DIR)/6_final.odb \
+	  PDN_TCL=speed1200/pdn.tcl MACRO_ROWS_HALO_X=$(lastword $(shell grep '^export MACRO_ROWS_HALO_X' flow/config.mk)) \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/regrid.tcl
+	signoff run $(SPEED_CONFIG) --only power,ir --out build/signoff/speed-grid-ir -D variant=gridswap -j 4
