@@ -1,6 +1,6 @@
 # Speed grade 1200: release 1.1's function at 833.3 ps on base layers of its own, with
 # the same ports, pins, pin order and outline, so that it drops into 1.1's place on the chip
-include = ["signoff/dardanelle_gbt_1200.limits.toml", "signoff/power_sources.toml", "signoff/dardanelle_gbt.common.toml"]
+include = ["signoff/dardanelle_gbt_1200.limits.toml", "signoff/power_sources_1200.toml", "signoff/dardanelle_gbt.common.toml"]
 design = "speed1200/design.json"
 
 # The flow variant and the stage whose database is judged; the constraints are the

@@ -73,3 +73,10 @@ speed-grid-ir: speed-src
 	  PDN_TCL=speed1200/pdn.tcl MACRO_ROWS_HALO_X=$(lastword $(shell grep '^export MACRO_ROWS_HALO_X' flow/config.mk)) \
 	  openroad -exit -no_splash -no_init -threads 4 scripts/regrid.tcl
 	signoff run $(SPEED_CONFIG) --only power,ir --out build/signoff/speed-grid-ir -D variant=gridswap -j 4
+
+# IR-drop feed points of the speed grade's grid, under 1.0's bumps
+# (signoff/power_sources_1200.toml), from a floorplan of the speed grade
+.PHONY: speed-power-sources
+speed-power-sources:
+	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
+	  SOURCES_FILE=signoff/power_sources_1200.toml openroad -exit -no_splash -no_init scripts/power_sources.tcl
