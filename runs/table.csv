@@ -36,3 +36,6 @@ canonskip1223_stop,ECO detailed route (stopped),,,,,,,,"eco/skip/functional.tcl 
 canonskip1223_route,ECO detailed route,,,,,0,,,"the ECO route with the near nets' wires taken off (49349e5): 156 cells, 253 changed nets, 9,066 guided nets of which 8,813 near nets routed afresh; markers 6,726, 385, 201, 7, 0; 11 min 8 s on 8 threads; timing ECO resized 7 cells (6 rec_ setup, 1 scan hold); see eco_skip.rst"
 canonskip1223,sign-off,3.0,0,3.9,0,0,8163.2,55.3,"release 1.1 on canon1223: make signoff in the clean clone 29 passed, rebuilt failed against the views of skip1223; views committed (3736a9e); --record from 3736a9e SIGNOFF PASS dardanelle_gbt_skip 30 passed; --release from c9f4ce9 SIGNOFF PASS dardanelle_gbt_skip 31 passed, frozen cells moved 0, added 156, resized 7, nets rerouted 6,979; own checks pass; wire length 352,529 um, 72.10 mW"
 canonclean1223,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a clean checkout of c9f4ce9 at a third path, empty build folder, lock compared: exit 0 after 4,542 s; SIGNOFF PASS dardanelle_gbt 30 passed and SIGNOFF PASS dardanelle_gbt_skip 31 passed, rebuilt 7 of 7 for each, own checks pass for both; databases match canon1223's (same DEF and views; a few bytes of pin-access data differ from the global route stage on); 1.1 setup +3.0 ps, hold +3.9 ps"
+gridtry,floorplan,,,,,,,54,"1.1 RTL at 833.3 ps with speed1200/pdn.tcl (SPEED_TRIAL=1); source of signoff/power_sources_1200.toml, 168 feed points per supply; M8 and M9 straps equal to gridswap's; see grid_1200.rst"
+ir-before,sign-off power and ir,,,,,,,,"release 1.1's final database with 1.0's grid at 833.3 ps (-D variant=skip): 80.79 mW, VDD 2.14% (15.0 mV), VSS 2.98% (20.8 mV), both at the lane 1 bank; see grid_1200.rst"
+gridswap,sign-off power and ir,,,,,,,,"copy of release 1.1's final database with the speed grade's grid (make speed-grid-ir), not a speed-grade database: 80.79 mW, VDD 1.30% (9.06 mV), VSS 1.80% (12.6 mV), both at the lane 1 bank; grid 7 of 7; no DRC; see grid_1200.rst"
