@@ -38,7 +38,7 @@ SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed12
   FLOORPLAN_EXTRA="$(SPEED_FLOORPLAN_HOOKS)" PLACE_EXTRA="$(SPEED_PLACE_HOOKS)" \
   CTS_EXTRA="$(SPEED_CTS_HOOKS)" ROUTE_EXTRA="$(SPEED_ROUTE_HOOKS)" \
   ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)"
-SPEED_FLOORPLAN_HOOKS =
+SPEED_FLOORPLAN_HOOKS = $(FLOW_ROOT)/speed1200/pdn.tcl
 SPEED_PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,global_place_post.tcl spares.tcl)
 SPEED_CTS_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,cts_edge.tcl cts_port_hold.tcl)
 SPEED_ROUTE_HOOKS =
@@ -153,3 +153,24 @@ speed-signoff: speed-src skip-final
 	echo "speed-signoff: views $$([ $$views -eq 0 ] && echo pass || echo FAIL), sign-off run exit $$status," \
 	  "own checks $$([ $$own -eq 0 ] && echo pass || echo FAIL)"; \
 	[ $$views -eq 0 ] && [ $$status -eq 0 ] && [ $$own -eq 0 ]
+# Static IR drop of the speed grade's grid before a routed database of its own exists: a
+# copy of release 1.1's final database (the same function) whose supply wiring
+# speed1200/pdn.tcl rebuilds, judged as variant gridswap. Only the grid is the speed
+# grade's, while cells, wires and activity are 1.1's.
+GRID_SWAP_FROM ?= build/flow/results/asap7/dardanelle_gbt/skip
+GRID_SWAP_DIR := build/flow/results/asap7/dardanelle_gbt/gridswap
+.PHONY: speed-grid-ir
+speed-grid-ir: speed-src
+	mkdir -p $(GRID_SWAP_DIR)
+	cp $(addprefix $(GRID_SWAP_FROM)/,6_final.v 6_final.sdc 1_2_yosys.v) $(GRID_SWAP_DIR)/
+	REGRID_DB=$(GRID_SWAP_FROM)/6_final.odb REGRID_OUT=$(GRID_SWAP_DIR)/6_final.odb \
+	  PDN_TCL=speed1200/pdn.tcl MACRO_ROWS_HALO_X=$(lastword $(shell grep '^export MACRO_ROWS_HALO_X' flow/config.mk)) \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/regrid.tcl
+	signoff run $(SPEED_CONFIG) --only power,ir --out build/signoff/speed-grid-ir -D variant=gridswap -j 4
+
+# IR-drop feed points of the speed grade's grid, under 1.0's bumps
+# (signoff/power_sources_1200.toml), from a floorplan of the speed grade
+.PHONY: speed-power-sources
+speed-power-sources:
+	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
+	  SOURCES_FILE=signoff/power_sources_1200.toml openroad -exit -no_splash -no_init scripts/power_sources.tcl
