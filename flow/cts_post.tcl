@@ -172,7 +172,7 @@ foreach entry $::macro_clock_pins {
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # a variant's own clock edits, ahead of the port budgets
-if {[info exists ::env(CTS_EDGE_TCL)]} {
+if {[info exists ::env(CTS_EDGE_TCL)] && $::env(CTS_EDGE_TCL) ne ""} {
   source $::env(CTS_EDGE_TCL)
 }
 
@@ -191,7 +191,7 @@ detailed_placement
 canonical_end "tree stage repair"
 
 # a variant's own edits of the repaired tree stage
-if {[info exists ::env(CTS_REPAIRED_TCL)]} {
+if {[info exists ::env(CTS_REPAIRED_TCL)] && $::env(CTS_REPAIRED_TCL) ne ""} {
   source $::env(CTS_REPAIRED_TCL)
 }
 check_placement -verbose

@@ -28,21 +28,71 @@ proc in_macro {x y} {
   return 0
 }
 
+# Registers that capture the ingress ports, reached from rec_ through port buffers. They
+# sat 24 ps behind the registers' mean clock arrival at both corners, which the FF hold
+# of their ports pays for with delay cells. Their leaves are fed from one level higher.
+set ::ingress_flops {}
+foreach port [get_ports {rec_tdata[*] rec_tvalid rec_tlast}] {
+  set nets [list [[sta::sta_to_db_port $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "D"} {
+        dict set ::ingress_flops [$inst getName] 1
+      }
+    }
+  }
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
 set leaves [lsort [lmap inst [$block getInsts] {
   expr {[string match clkbuf_leaf_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
 set repeated 0
+set early_leaves {}
 foreach name $leaves {
   set leaf [$block findInst $name]
   set feed [[$leaf findITerm A] getNet]
-  set parent NULL
-  foreach pin [$feed getITerms] {
-    if {[$pin isOutputSignal]} {
-      set parent [$pin getInst]
-    }
-  }
+  set parent [driver_of $feed]
   if {$parent eq "NULL"} {
     continue
+  }
+
+  # an ingress leaf moves one level up the tree
+  set sinks 0
+  set captures 0
+  foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      incr sinks
+      if {[dict exists $::ingress_flops [[$pin getInst] getName]]} {
+        incr captures
+      }
+    }
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {2 * $captures > $sinks && [string match BUF* [[$parent getMaster] getName]] && [driver_of $upper] ne "NULL"} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper
+    utl::info FLW 984 "$name: $captures of $sinks sinks capture ingress ports; fed from [$upper getName]."
+    lappend early_leaves $leaf
+    set feed $upper
+    set parent [driver_of $upper]
   }
   lassign [$leaf getLocation] leaf_x leaf_y
   lassign [$parent getLocation] parent_x parent_y
@@ -84,4 +134,36 @@ foreach name $leaves {
     [expr {$length / double($dbu)}] [$parent getName]]
 }
 utl::info FLW 987 "Repeaters on $repeated leaf feeds longer than [expr {$longest / double($dbu)}] um."
+
+# The other registers that capture ingress ports move to the nearest early leaf.
+set reach [expr {40 * $dbu}]
+set moved 0
+if {[llength $early_leaves]} {
+  foreach name [lsort [dict keys $::ingress_flops]] {
+    set flop [$block findInst $name]
+    set clock_pin [$flop findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set current [driver_of $leaf_net]
+    if {$current in $early_leaves} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set best NULL
+    set best_distance $reach
+    foreach leaf $early_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $clock_pin disconnect
+      $clock_pin connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+}
+utl::info FLW 983 "Moved $moved more ingress capture registers to an early leaf."
 global_connect

@@ -3,6 +3,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLASSES_DB)
 
+# Wires are estimated ahead of the constraints, as sign-off reads its SPEF first, since
+# the port budgets take their reference register when the constraints are read. The
+# clocks come first so that their nets are estimated as clock wires.
+source $::env(PLATFORM_DIR)/setRC.tcl
+create_clock -name clk -period 833.3 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+# the tree stage estimates clock wires on M5
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 set built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0 || [string match *4_cts* $::env(CLASSES_DB)]}]
 if {$built} {
   set ::clock_tree_built 1
@@ -12,10 +23,6 @@ read_sdc $::env(SDC_DIR)/func.sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-# the tree stage estimates clock wires on M5
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 set period [expr {[get_property [get_clocks clk] period]}]
 set macros {fakeregfile_128x64 fakeram7_256x256}
