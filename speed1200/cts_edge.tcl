@@ -167,3 +167,9 @@ if {[llength $early_leaves]} {
 }
 utl::info FLW 983 "Moved $moved more ingress capture registers to an early leaf."
 global_connect
+
+# The port budgets take their reference register when the constraints are read next, so
+# the wires are estimated first, as sign-off reads its SPEF first. Without this the
+# reference came from the tree builder's own estimates, and the ingress hold cells were
+# chosen against a register about 20 ps off the one that sign-off takes.
+estimate_parasitics -placement

@@ -7,6 +7,9 @@
 set candidates {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
   HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L}
 set margin [expr {$::env(HOLD_SLACK_MARGIN)}]
+
+# the repair's cells were legalized and made again since the last estimate
+estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # hold cells reached from each port through buffers and other hold cells

@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLASSES_DB)
+set built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0 || [string match *4_cts* $::env(CLASSES_DB)]}]
 
 # Wires are estimated ahead of the constraints, as sign-off reads its SPEF first, since
 # the port budgets take their reference register when the constraints are read. The
@@ -9,12 +10,13 @@ read_db $::env(CLASSES_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-set_propagated_clock [all_clocks]
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 # the tree stage estimates clock wires on M5
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-set built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0 || [string match *4_cts* $::env(CLASSES_DB)]}]
 if {$built} {
   set ::clock_tree_built 1
 }

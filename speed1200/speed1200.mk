@@ -174,3 +174,14 @@ speed-grid-ir: speed-src
 speed-power-sources:
 	SOURCES_DB=build/flow/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
 	  SOURCES_FILE=signoff/power_sources_1200.toml openroad -exit -no_splash -no_init scripts/power_sources.tcl
+
+# CI: the speed grade's flow through placement with the constraint, floorplan and spare
+# checks, and early sign-off on its placed database
+.PHONY: speed-flow-ci speed-early
+speed-flow-ci:
+	$(MAKE) --no-print-directory speed STAGE=place
+	$(MAKE) --no-print-directory flow-check $(SPEED_CHECKS)
+	$(MAKE) --no-print-directory speed-spares DB=$(SPEED_RESULTS)/3_place.odb
+
+speed-early: speed-src
+	signoff run $(SPEED_CONFIG) --early $(SPEED_RESULTS)/3_place.odb --out build/signoff/speed-early -j 8
