@@ -58,3 +58,99 @@ speed-bench: speed-src
 speed-ci-function: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/speed-ci-function \
 	  -j $(SPEED_JOBS)
+
+# Lockstep of the 1.1 RTL and the speed grade's RTL: both tops on one random stimulus
+# (records, parents of right and wrong length, hout back-pressure, ring starts of root and
+# other nodes, core and ring resets), every pin compared on every edge of either clock, and
+# the scan reads, the parent banks' ports, the hin pop and the lanes' read ports compared on
+# every core edge. The 1.1 copy has its modules renamed v11_*.
+LOCKSTEP_DIR := $(SPEED_DIR)/lockstep
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_CYCLES ?= 2000000
+LOCKSTEP_RTL ?= $(SPEED_RTL)
+LOCKSTEP_BUILD ?= $(LOCKSTEP_DIR)/build
+LOCKSTEP_FLAGS := --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+  --top-module lockstep_tb
+
+.PHONY: speed-lockstep speed-lockstep-mutants
+speed-lockstep: speed-rtl
+	rm -rf $(LOCKSTEP_DIR)/reference $(LOCKSTEP_BUILD)
+	mkdir -p $(LOCKSTEP_DIR)/reference
+	for file in $(SKIP_RTL)/*.sv; do \
+	  sed -E 's/\b(dardanelle_gbt|gbt_[a-z0-9_]+)\b/v11_\1/g' $$file > $(LOCKSTEP_DIR)/reference/$$(basename $$file); \
+	done
+	verilator $(LOCKSTEP_FLAGS) --Mdir $(LOCKSTEP_BUILD) -o lockstep \
+	  $(LOCKSTEP_DIR)/reference/*.sv $(LOCKSTEP_RTL)/*.sv $(LOCKSTEP_RTL)/models/*.sv \
+	  tests/scan/ICGx1_ASAP7_75t_R.sv speed1200/lockstep/lockstep_tb.sv > $(LOCKSTEP_BUILD).log 2>&1
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(LOCKSTEP_BUILD)/lockstep +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) > $(LOCKSTEP_BUILD)-$$seed.log 2>&1 \
+	    || { grep 'lockstep:' $(LOCKSTEP_BUILD)-$$seed.log; exit 1; }; \
+	  grep 'lockstep:' $(LOCKSTEP_BUILD)-$$seed.log; \
+	done
+
+# Each mutant of the speed grade's RTL must fail the lockstep: the parent store registering
+# the scanner's present read (one cycle late), and the read decided from the present
+# hout ready instead of the next one.
+LOCKSTEP_MUTANT_late := s/\.next_scan_read    \(next_parent_read\)/.next_scan_read    (read_issue \& ~root)/; \
+  s/\.next_scan_group   \(next_read_group\)/.next_scan_group   (read_group)/; \
+  s/\.next_scan_bin     \(next_read_bin\)/.next_scan_bin     (read_bin)/
+LOCKSTEP_MUTANT_ready := s/next_sibling_valid, next_beat_ready\)/next_sibling_valid, beat_ready)/
+
+speed-lockstep-mutants: speed-rtl
+	for mutant in late ready; do \
+	  rm -rf $(LOCKSTEP_DIR)/mutant-$$mutant; \
+	  cp -r $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-$$mutant; \
+	done
+	sed -E -i '$(LOCKSTEP_MUTANT_late)' $(LOCKSTEP_DIR)/mutant-late/dardanelle_gbt.sv
+	sed -E -i '$(LOCKSTEP_MUTANT_ready)' $(LOCKSTEP_DIR)/mutant-ready/gbt_scanner.sv
+	for mutant in late ready; do \
+	  if diff -q $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-$$mutant > /dev/null; then \
+	    echo "lockstep mutant $$mutant: the edit matched nothing"; exit 1; \
+	  fi; \
+	  if $(MAKE) --no-print-directory speed-lockstep LOCKSTEP_SEEDS=1 \
+	      LOCKSTEP_RTL=$(LOCKSTEP_DIR)/mutant-$$mutant LOCKSTEP_BUILD=$(LOCKSTEP_DIR)/build-$$mutant; then \
+	    echo "lockstep mutant $$mutant: NOT caught"; exit 1; \
+	  fi; \
+	  grep -q 'MISMATCH' $(LOCKSTEP_DIR)/build-$$mutant-1.log; \
+	  echo "lockstep mutant $$mutant: caught"; \
+	done
+
+# Bounded formal miter of the scan read path (speed1200/lockstep/scan_miter.sv): the 1.1
+# scanner, histogram port and parent store against the speed grade's, every output and the
+# parent banks' ports equal in every cycle up to the depth in scan_miter.sby (16 cycles
+# from an all-zero state, 4 to 14 minutes). The gain pipeline and the clock gate are
+# replaced by stand-ins (formal_stubs.sv), and the parent banks by a bank whose read
+# data repeat the address read (formal_bank.sv).
+FORMAL_DIR ?= $(SPEED_DIR)/formal
+FORMAL_RTL ?= $(SPEED_RTL)
+FORMAL_UNITS := gbt_scanner gbt_hist_port gbt_parent_store gbt_parent_ram
+
+.PHONY: speed-formal speed-formal-mutant
+speed-formal: speed-rtl
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)
+	for unit in $(FORMAL_UNITS); do \
+	  sed -E 's/\b(gbt_[a-z0-9_]+)\b/v11_\1/g' $(SKIP_RTL)/$$unit.sv > $(FORMAL_DIR)/v11_$$unit.sv; \
+	  cp $(FORMAL_RTL)/$$unit.sv $(FORMAL_DIR)/; \
+	done
+	sed -E 's/\b(gbt_[a-z0-9_]+)\b/v11_\1/g' speed1200/lockstep/formal_stubs.sv > $(FORMAL_DIR)/v11_formal_stubs.sv
+	cp speed1200/lockstep/formal_stubs.sv speed1200/lockstep/formal_bank.sv speed1200/lockstep/scan_miter.sv \
+	  speed1200/lockstep/scan_miter.sby $(FORMAL_DIR)/
+	cd $(FORMAL_DIR) && status=0 && { sby -f scan_miter.sby > sby.log || status=$$?; } && \
+	  { grep -E 'summary|DONE' sby.log || true; } && exit $$status
+
+# The miter must fail on the mutant that decides the read from the present hout ready.
+speed-formal-mutant: speed-rtl
+	rm -rf $(LOCKSTEP_DIR)/mutant-ready
+	cp -r $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-ready
+	sed -E -i '$(LOCKSTEP_MUTANT_ready)' $(LOCKSTEP_DIR)/mutant-ready/gbt_scanner.sv
+	if diff -q $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-ready > /dev/null; then \
+	  echo "formal mutant ready: the edit matched nothing"; exit 1; \
+	fi
+	if $(MAKE) --no-print-directory speed-formal FORMAL_RTL=$(LOCKSTEP_DIR)/mutant-ready \
+	    FORMAL_DIR=$(SPEED_DIR)/formal-mutant; then \
+	  echo "formal mutant ready: NOT caught"; exit 1; \
+	fi
+	grep -q 'DONE (FAIL' $(SPEED_DIR)/formal-mutant/sby.log
+	echo "formal mutant ready: caught"
