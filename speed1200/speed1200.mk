@@ -194,13 +194,23 @@ speed-early: speed-src
 LOCKSTEP_DIR := $(SPEED_DIR)/lockstep
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CYCLES ?= 2000000
-LOCKSTEP_RTL ?= $(SPEED_RTL)
+# The lockstep takes the cycle-exact changes only. The gain stages add two cycles to the
+# results by design, and the unit benches and the locked bench judge them.
+LOCKSTEP_PATCHES := speed1200/rtl_1_scan_read.patch speed1200/rtl_3_hin_ready.patch
+LOCKSTEP_COPY := $(LOCKSTEP_DIR)/rtl
+LOCKSTEP_RTL ?= $(LOCKSTEP_COPY)
 LOCKSTEP_BUILD ?= $(LOCKSTEP_DIR)/build
 LOCKSTEP_FLAGS := --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module lockstep_tb
 
-.PHONY: speed-lockstep speed-lockstep-mutants
-speed-lockstep: speed-rtl
+.PHONY: speed-lockstep-rtl speed-lockstep speed-lockstep-mutants
+speed-lockstep-rtl: skip-rtl
+	rm -rf $(LOCKSTEP_COPY)
+	mkdir -p $(LOCKSTEP_COPY)
+	cp -r $(SKIP_RTL)/. $(LOCKSTEP_COPY)/
+	for patch in $(LOCKSTEP_PATCHES); do patch -p2 -s -d $(LOCKSTEP_COPY) < $$patch; done
+
+speed-lockstep: speed-lockstep-rtl
 	rm -rf $(LOCKSTEP_DIR)/reference $(LOCKSTEP_BUILD)
 	mkdir -p $(LOCKSTEP_DIR)/reference
 	for file in $(SKIP_RTL)/*.sv; do \
@@ -223,16 +233,18 @@ LOCKSTEP_MUTANT_late := s/\.next_scan_read    \(next_parent_read\)/.next_scan_re
   s/\.next_scan_group   \(next_read_group\)/.next_scan_group   (read_group)/; \
   s/\.next_scan_bin     \(next_read_bin\)/.next_scan_bin     (read_bin)/
 LOCKSTEP_MUTANT_ready := s/next_sibling_valid, next_beat_ready\)/next_sibling_valid, beat_ready)/
+LOCKSTEP_MUTANT_taken := s/~index_last \| ~full_after_release\[~write_slot\]/~index_last | ~full_after_release[write_slot]/
 
-speed-lockstep-mutants: speed-rtl
-	for mutant in late ready; do \
+speed-lockstep-mutants: speed-lockstep-rtl
+	for mutant in late ready taken; do \
 	  rm -rf $(LOCKSTEP_DIR)/mutant-$$mutant; \
-	  cp -r $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-$$mutant; \
+	  cp -r $(LOCKSTEP_COPY) $(LOCKSTEP_DIR)/mutant-$$mutant; \
 	done
 	sed -E -i '$(LOCKSTEP_MUTANT_late)' $(LOCKSTEP_DIR)/mutant-late/dardanelle_gbt.sv
 	sed -E -i '$(LOCKSTEP_MUTANT_ready)' $(LOCKSTEP_DIR)/mutant-ready/gbt_scanner.sv
-	for mutant in late ready; do \
-	  if diff -q $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-$$mutant > /dev/null; then \
+	sed -E -i '$(LOCKSTEP_MUTANT_taken)' $(LOCKSTEP_DIR)/mutant-taken/gbt_parent_store.sv
+	for mutant in late ready taken; do \
+	  if diff -q $(LOCKSTEP_COPY) $(LOCKSTEP_DIR)/mutant-$$mutant > /dev/null; then \
 	    echo "lockstep mutant $$mutant: the edit matched nothing"; exit 1; \
 	  fi; \
 	  if $(MAKE) --no-print-directory speed-lockstep LOCKSTEP_SEEDS=1 \
@@ -250,11 +262,18 @@ speed-lockstep-mutants: speed-rtl
 # replaced by stand-ins (formal_stubs.sv), and the parent banks by a bank whose read
 # data repeat the address read (formal_bank.sv).
 FORMAL_DIR ?= $(SPEED_DIR)/formal
-FORMAL_RTL ?= $(SPEED_RTL)
+FORMAL_COPY := $(SPEED_DIR)/formal-rtl
+FORMAL_RTL ?= $(FORMAL_COPY)
 FORMAL_UNITS := gbt_scanner gbt_hist_port gbt_parent_store gbt_parent_ram
 
-.PHONY: speed-formal speed-formal-mutant
-speed-formal: speed-rtl
+.PHONY: speed-formal-rtl speed-formal speed-formal-mutant
+speed-formal-rtl: skip-rtl
+	rm -rf $(FORMAL_COPY)
+	mkdir -p $(FORMAL_COPY)
+	cp -r $(SKIP_RTL)/. $(FORMAL_COPY)/
+	patch -p2 -s -d $(FORMAL_COPY) < speed1200/rtl_1_scan_read.patch
+
+speed-formal: speed-formal-rtl
 	rm -rf $(FORMAL_DIR)
 	mkdir -p $(FORMAL_DIR)
 	for unit in $(FORMAL_UNITS); do \
@@ -268,14 +287,14 @@ speed-formal: speed-rtl
 	  { grep -E 'summary|DONE' sby.log || true; } && exit $$status
 
 # The miter must fail on the mutant that decides the read from the present hout ready.
-speed-formal-mutant: speed-rtl
-	rm -rf $(LOCKSTEP_DIR)/mutant-ready
-	cp -r $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-ready
-	sed -E -i '$(LOCKSTEP_MUTANT_ready)' $(LOCKSTEP_DIR)/mutant-ready/gbt_scanner.sv
-	if diff -q $(SPEED_RTL) $(LOCKSTEP_DIR)/mutant-ready > /dev/null; then \
+speed-formal-mutant: speed-formal-rtl
+	rm -rf $(SPEED_DIR)/formal-mutant-rtl
+	cp -r $(FORMAL_COPY) $(SPEED_DIR)/formal-mutant-rtl
+	sed -E -i '$(LOCKSTEP_MUTANT_ready)' $(SPEED_DIR)/formal-mutant-rtl/gbt_scanner.sv
+	if diff -q $(FORMAL_COPY) $(SPEED_DIR)/formal-mutant-rtl > /dev/null; then \
 	  echo "formal mutant ready: the edit matched nothing"; exit 1; \
 	fi
-	if $(MAKE) --no-print-directory speed-formal FORMAL_RTL=$(LOCKSTEP_DIR)/mutant-ready \
+	if $(MAKE) --no-print-directory speed-formal FORMAL_RTL=$(SPEED_DIR)/formal-mutant-rtl \
 	    FORMAL_DIR=$(SPEED_DIR)/formal-mutant; then \
 	  echo "formal mutant ready: NOT caught"; exit 1; \
 	fi
