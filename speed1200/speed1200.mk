@@ -300,3 +300,34 @@ speed-formal-mutant: speed-formal-rtl
 	fi
 	grep -q 'DONE (FAIL' $(SPEED_DIR)/formal-mutant/sby.log
 	echo "formal mutant ready: caught"
+
+# Picture of a speed grade database for runs/: cells by unit as in the 1.0 units picture,
+# the SRAM banks outlined and every spare cluster ringed. SPEED_IMAGE_DB takes a path or
+# the name of a database of the variant's results (4_cts.odb). Under -gui, openroad exits
+# with status 0 even when the script calls exit 1, so its FAIL line and the picture are
+# checked as well.
+SPEED_IMAGE_DB ?= $(SPEED_RESULTS)/6_final.odb
+SPEED_IMAGE_PATH = $(if $(findstring /,$(SPEED_IMAGE_DB)),$(SPEED_IMAGE_DB),$(SPEED_RESULTS)/$(SPEED_IMAGE_DB))
+SPEED_IMAGE_OUT ?= build/images/speed1200.png
+# the run named on the picture (runs/table.csv)
+SPEED_IMAGE_RUN ?= $(notdir $(patsubst %/,%,$(dir $(SPEED_IMAGE_PATH))))
+SPEED_IMAGE_RAW = $(dir $(SPEED_IMAGE_OUT))raw/$(notdir $(SPEED_IMAGE_OUT))
+SPEED_IMAGE_LOG = $(SPEED_IMAGE_OUT:.png=.log)
+.PHONY: speed-image
+speed-image:
+	@test -f $(SPEED_IMAGE_PATH) || { echo "speed-image: FAIL, no $(SPEED_IMAGE_PATH)"; exit 1; }
+	@mkdir -p $(dir $(SPEED_IMAGE_RAW))
+	@rm -f $(SPEED_IMAGE_RAW) $(SPEED_IMAGE_OUT)
+	@status=0; \
+	QT_QPA_PLATFORM=offscreen IMAGES_DB=$(SPEED_IMAGE_PATH) IMAGES_OUT=$(SPEED_IMAGE_RAW) \
+	  IMAGES_RUN="run $(SPEED_IMAGE_RUN), $(notdir $(SPEED_IMAGE_PATH)), commit $(IMAGES_COMMIT)" \
+	  timeout 600 openroad -gui -no_splash -no_init -threads 2 speed1200/speed_image.tcl \
+	  > $(SPEED_IMAGE_LOG) 2>&1 || status=$$?; \
+	grep '^layout_images:' $(SPEED_IMAGE_LOG) || true; \
+	if [ $$status -ne 0 ] || grep -q '^layout_images: FAIL' $(SPEED_IMAGE_LOG) || [ ! -s $(SPEED_IMAGE_RAW) ]; then \
+	  echo "speed-image: FAIL, openroad status $$status, see $(SPEED_IMAGE_LOG)"; exit 1; \
+	fi
+	@$(IMAGES_PYTHON) scripts/images/palette_png.py $(SPEED_IMAGE_RAW) $(SPEED_IMAGE_OUT) \
+	  --min-width 1200 --max-bytes $(IMAGES_MAX_BYTES)
+	@test -s $(SPEED_IMAGE_OUT) || { echo "speed-image: FAIL, no $(SPEED_IMAGE_OUT)"; exit 1; }
+	@echo "speed-image: wrote $(SPEED_IMAGE_OUT), $$(stat -c %s $(SPEED_IMAGE_OUT)) bytes"
