@@ -25,3 +25,32 @@ reason = "the speed grade drops into release 1.1's place on the chip: the same p
 scheme = "qualified"
 from = ["ring.child_skip", "ring.sibling_skip"]
 reason = "the skip masks, held by the station while its request is high and sampled by the core only at a start taken from the synchronized request, as the rest of the node configuration"
+
+# hand-off views, rebuilt by make speed-views ahead of the run
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt.lef"
+built = "build/views/speed1200/dardanelle_gbt.lef"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_func.sdc"
+built = "build/views/speed1200/dardanelle_gbt_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_shift.sdc"
+built = "build/views/speed1200/dardanelle_gbt_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_func_SS.lib"
+built = "build/views/speed1200/dardanelle_gbt_func_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_func_FF.lib"
+built = "build/views/speed1200/dardanelle_gbt_func_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_shift_SS.lib"
+built = "build/views/speed1200/dardanelle_gbt_shift_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/1.2/dardanelle_gbt_shift_FF.lib"
+built = "build/views/speed1200/dardanelle_gbt_shift_FF.lib"
