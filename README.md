@@ -131,6 +131,22 @@ where they are missing.
 | `make layout-images` | the four layout pictures of runs/ |
 | `make pin-map` | the pin table of the integration notes |
 
+Speed grade 1200 (speed1200/speed1200.mk) has its own targets:
+
+| Command | What it does |
+| --- | --- |
+| `make speed STAGE=...` | a flow stage of the speed grade (variant `speed1200`), from its RTL in build/speed1200/rtl |
+| `make speed-bench`, `make speed-ci-function` | the locked 1.1 bench, and with coverage and mutants, on the speed grade's RTL |
+| `make speed-unit` | the unit benches on the speed grade's RTL at its latencies (gain 23, divider 15) |
+| `make speed-lockstep`, `make speed-lockstep-mutants` | the cycle-exact RTL changes against 1.1, cycle by cycle, and three mutants that must fail |
+| `make speed-formal`, `make speed-formal-mutant` | the bounded formal miter of the scan read change (16 cycles) |
+| `make speed-paths`, `make speed-ingress` | worst setup path of each class, and the FF hold need of the `rec_` ports split into its parts |
+| `make speed-spares`, `make speed-spares-bad`, `make speed-spare-list` | the spare-cell count by kind and region with its checks, its run on a database without spares, and doc/spares_1200.rst |
+| `make speed-grid-ir`, `make speed-power-sources` | static IR drop of the speed grade's grid on a regridded copy of the 1.1 database, and the feed points under the same bumps |
+| `make speed-views`, `make speed-views-handoff`, `make speed-image` | hand-off views into build/views/speed1200 and handoff/1.2, and the layout picture with the spares marked |
+| `make speed-flow-ci`, `make speed-early` | the flow through placement with its checks, and early sign-off |
+| `make speed-signoff` | the speed grade's whole sign-off and own checks (part of `make signoff`) |
+
 `make skip-model-test`, `make skip-synth`, `make skip-final`, `make skip-bench`, `make skip-ci-function`, `make skip-signoff` and `make eco-image` build and check release 1.1 (eco/skip.mk). `make signoff` builds each release's views ahead of its sign-off run, so new views are built with `make views`, copied with `make views-handoff` and committed before a release run.
 
 `.ci/run` runs the model tests, the unit benches, the function checks of both
