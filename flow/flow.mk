@@ -97,11 +97,16 @@ eco_session = $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(if $(6),$(6
   ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3)
 # ECO_AFTER names the stage that gives 5_route.odb: the route, or a functional ECO's.
 ECO_AFTER ?= route
+# ECO_FIRST_TCL names a variant's own first step, a session on the extracted route whose
+# database the swaps then start from; 1.0 and 1.1 have none.
+ECO_FIRST_TCL ?=
+ECO_START = $(if $(ECO_FIRST_TCL),5_4_eco_0.odb,5_route.odb)
 eco: $(ECO_AFTER)
 	$(call flow_stage,eco,$(ECO_AFTER),$(ECO_INPUTS),"DONT_USE_CELLS=$(FLOW_DONT_USE)" run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl ECO_INPUT=5_route.odb RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  && $(call eco_session,func,fast,survey,5_route.odb,) \
-	  && $(call eco_session,func,slow,repair,5_route.odb,5_4_eco_1.odb) \
+	  $(if $(ECO_FIRST_TCL),&& $(call eco_session,func,slow,first,5_route.odb,5_4_eco_0.odb,$(ECO_FIRST_TCL))) \
+	  && $(call eco_session,func,fast,survey,$(ECO_START),) \
+	  && $(call eco_session,func,slow,repair,$(ECO_START),5_4_eco_1.odb) \
 	  && $(call eco_session,func,fast,repair,5_4_eco_1.odb,5_4_eco_2.odb) \
 	  && $(call eco_session,shift,fast,survey,5_4_eco_2.odb,) \
 	  && $(call eco_session,shift,slow,repair,5_4_eco_2.odb,5_4_eco_3.odb) \
