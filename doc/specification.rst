@@ -352,6 +352,158 @@ all mended in the layout. The outline is fixed with it.
    * - ``LANES``
      - 6
 
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the same block at a ``clk`` period of 833.3 ps (1.2 GHz).
+At one record per cycle it takes 1.2 G records a second, the rate of the
+chip's next memory speed bin. Its function is that of release 1.1, with both
+skip masks and revision 2 in ``ID``, and its ports, pins, pin order and
+outline are those of release 1.1, so it drops into the same place on the
+chip. It has base layers of its own: synthesis, floorplan, placement, tree and
+route start from its own RTL, which is the 1.1 RTL with the three changes
+below (speed1200/rtl_*.patch). It is signed off as ``dardanelle_gbt_1200``.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The port budgets keep their share of the cycle, so the block keeps 35% of
+each cycle on every ``clk`` port and the chip meets the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Speed grade 1200
+   * - ``clk`` in ``func``
+     - 937.5 ps
+     - 833.3 ps
+   * - ``rec_*`` external delay, in and out
+     - 610 ps
+     - 542.3 ps
+   * - ``hin_*`` and ``hout_*`` external delay, in and out
+     - 420 ps
+     - 373.4 ps
+   * - Crossings and reset pins, without clock latency
+     - 937.5 ps
+     - 833.3 ps
+   * - ``ring_*`` external delay on ``ring_clk`` (10 ns)
+     - 4 ns
+     - 4 ns
+   * - Scan ports and both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Minimum input and output delays
+     - 0
+     - 0
+   * - SRAM power estimates, lane bank and parent bank
+     - 2 and 6 mW
+     - 2.25 and 6.75 mW
+
+The SRAM estimates scale with the clock (x 1.125). Uncertainty, OCV, corners,
+the Vt mix, the layers and the 3% IR drop limit are as in release 1.0. With
+the same 28 ps of setup uncertainty, 833.3 - 542.3 - 28 = 263.0 ps are left
+inside the block for the ingress inputs and ``rec_tready``, and
+833.3 - 373.4 - 28 = 431.9 ps for the histogram port.
+
+RTL changes
+~~~~~~~~~~~
+
+Read at 833.3 ps, the 1.0 release database showed two classes of path well
+below zero: the scan's read issue into the parent store and the first stage
+of the gain pipeline's FP32 adders. The trial of the 1.1 RTL at 833.3 ps
+added a third, ``hin_tlast`` and ``hin_tvalid`` into the ``hin_tready``
+register. Each has its own patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Latency
+     - Release 1.1
+     - Speed grade 1200
+   * - FP32 adder (``gbt_fp_add``)
+     - 2 cycles
+     - 3 cycles
+   * - Divider (``gbt_fp_div``)
+     - 15 cycles
+     - 15 cycles
+   * - Gain pipeline (``gbt_gain``)
+     - 21 cycles
+     - 23 cycles
+   * - Scan read issue to read data
+     - unchanged
+     - unchanged
+   * - ``scan_cycles`` on the bench's workload
+     - 1,543
+     - 1,543
+
+**Scan read.** In release 1.1 the scanner's read issue is worked out in the
+cycle of the read, from its window registers and the ``hout`` ready, and it
+fans out to the lane banks' read enables, the parent banks' enables and
+address, the ``hin`` write block and the skid buffer's pop. At 833.3 ps the
+paths from ``scanner/bin_group`` to ``hist_port/parent_data`` and from
+``scanner/bin_valid`` to parent bank 1 ``ce_in`` come to about -66 and
+-40 ps at SS. The speed grade takes the same decision one cycle earlier, from
+the window's next state and the next ``hout`` ready, and holds it in a flop.
+The parent store registers its bank reads and read address from that
+decision beside the parent banks, so the banks' enables, the write block and
+the pop all start at flops. The read data arrive in the same cycle as in 1.1,
+so the scan schedule and ``scan_cycles`` do not change. Note that
+``hout_tready`` now reaches the scanner's read flop and the parent store's
+read registers as well as the two flops of the ``hout`` register.
+
+**Hin ready.** In release 1.1 ``hin_tvalid`` and ``hin_tlast`` reach the
+``hin_tready`` register through the parent store's next slot state, ten cells
+in the trial. The parent store now works out from its flops whether ``hin``
+may go on for both outcomes of the beat on the pins, idle or taken, and the
+beat only selects between the two. The pins reach the ready flop through a
+gate or two. Nothing changes at the pins.
+
+**Gain stages.** The FP32 adders take three cycles instead of two. The first
+orders the operands by exponent and works out the shift, the second aligns
+the smaller significand with its guard, round and sticky bits, and the third
+adds, normalizes and rounds. The squares keep their two cycles, so the
+numerators wait one cycle for the denominators. Lambda is registered beside
+the denominator adders, so its long wire from the sequencer ends in a flop.
+That register is not staged with the candidates. This is safe because the
+sequencer loads lambda only at a node start, while the pipeline is empty, and
+the first candidate reaches the adders at least eight edges later. One
+candidate per cycle stays, and the divider keeps its 15 cycles.
+
+The results leave the gain pipeline two cycles later. The ring read already
+waits for them, because the scanner raises ``scan_finished`` only once the
+final result is in and the last beat has left, and the core's acknowledge
+follows ``scan_finished``. The ``hout`` stream does not wait for the gain
+pipeline, which is why ``scan_cycles`` stays at 1,543.
+
+The record path and the accumulate stay as in release 1.1. The lane sums kept
++125.6 ps at the trial's tree stage (runs/trial_1200.rst), and a lane
+write-back stage would move the last record's write past the scan's first
+read (S2 of the speed grade 1200 review in the design review document).
+
+Layout
+~~~~~~
+
+The outline, the macro places and the pins are those of release 1.1. The SRAM
+estimates raise the drop in the lane strip, so the grid has M8 at twice 1.0's
+density and five more M9 straps over the lane strip under the same bumps. The
+base layers also carry spare cells, about 1% of the cells, for later
+metal-only ECOs. The integration notes give both.
+
+Function checks
+~~~~~~~~~~~~~~~
+
+The speed grade runs the locked release 1.1 testbench, all twelve tests,
+unchanged (``make speed-bench``), and gives the figures of 1.1, with
+``bench_scan_cycles=1543``. The unit benches run on its RTL at its own
+latencies (gain 23, divider 15). The scan read and hin ready changes must not
+change the block in any cycle, so the 1.1 RTL with these two patches is also
+run in lockstep with the 1.1 RTL, and the scan read change alone is compared
+with 1.1 by a bounded formal miter (speed1200/lockstep/README.rst).
+
 Verification
 ------------
 
