@@ -514,3 +514,52 @@ Ordering rules
      - Held off by ``rec_tready`` until the start is taken
    * - ``hout`` stalled and ``hin`` full
      - No dependency: ``hout`` drains without ``hin`` moving
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 runs ``clk`` at 833.3 ps. Its ports, record and beat
+formats, registers and ordering rules are those of release 1.1, with
+``CHILD_SKIP`` and ``SIBLING_SKIP`` at 0x05 and 0x06 and revision 2 in
+``ID``. Software cannot tell the two apart by their registers. What differs is
+the core clock, the port budgets and the time the results take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Item
+     - Clock
+     - Release 1.1
+     - Speed grade 1200
+   * - ``clk`` period in functional operation
+     -
+     - 937.5 ps
+     - 833.3 ps
+   * - ``rec_*``, external delay in and out
+     - ``clk``
+     - 610 ps
+     - 542.3 ps
+   * - ``hin_*``, ``hout_*``, external delay in and out
+     - ``clk``
+     - 420 ps
+     - 373.4 ps
+   * - ``ring_*``, external delay in and out
+     - ``ring_clk``, 10 ns
+     - 4 ns
+     - 4 ns
+   * - ``scan_*``, external delay in ``shift``
+     - the chain's clock, 10 ns
+     - 4 ns
+     - 4 ns
+
+The minimum input and output delays are zero on every port, as in release
+1.1.
+
+The gain pipeline has two more stages, 23 cycles instead of 21. The core
+still raises its acknowledge only once the last candidate has left that
+pipeline (see `Node start and completion`_), so ``done`` and the results
+follow it as before, and after a node's last ``hout`` beat they reach the
+station up to two ``clk`` cycles later than in release 1.1. A tree builder
+that polls ``STATUS`` until ``busy`` is clear needs no change. The ``hout``
+stream itself is not delayed, because it does not wait for the gain pipeline.
