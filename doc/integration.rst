@@ -649,8 +649,104 @@ that the seven flops cost, since the reset pins' faults can still be seen
 through the registers that the synchronizers reset. No ATPG run has been
 made, so the fault coverage itself is not known.
 
-Spare cells (speed grade 1200)
-------------------------------
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the block at a ``clk`` period of 833.3 ps, for 1.2 G
+records a second. It replaces release 1.1 in the same place on the chip: the
+function, registers and ``ID`` revision (2) are those of release 1.1, and so
+are the outline, the pins and the pin order. Its base layers are its own,
+though, so its cells, clock tree, scan chain order and spare cells come from
+its own layout, and the clock, power and scan figures given above for
+releases 1.0 and 1.1 do not carry over to it.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 833.3 ps in ``func`` and 10 ns in ``shift``, and ``ring_clk``
+at 10 ns in both modes. Each external delay counts from the mean clock arrival
+at the block's registers, as for 1.0 (see `Clocks`_), and the block keeps the
+rest of the cycle less 28 ps of setup uncertainty. The minimum external delay
+is zero on every port, and sign-off assumes the same driver and load as for
+1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, in and out
+     - Left to the block
+   * - ``rec_*``
+     - ``clk``
+     - 542.3 ps
+     - 263.0 ps
+   * - ``hin_*``, ``hout_*``
+     - ``clk``
+     - 373.4 ps
+     - 431.9 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 5.972 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift`` only)
+     - the chain's clock, ``clk`` for ``scan_en``
+     - 4 ns
+     - 5.972 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous
+     - 833.3 ps from the pin to the first synchronizer stage
+
+The block keeps 35% of the cycle on the ``clk`` ports, the share that it had
+at 937.5 ps, so the whole cut of the cycle falls on the chip's side. This is
+a requirement on the top:
+
+* The column-store DMA's route must deliver ``rec_tdata``, ``rec_tvalid`` and
+  ``rec_tlast``, and take ``rec_tready``, within 542.3 ps of the ``clk`` edge
+  at the block's reference register. That route crosses the die and does not
+  get shorter with the clock, so where it cannot meet 542.3 ps the chip must
+  put a register slice on it (S3 of the speed grade 1200 review in the
+  Dardanelle-GBT design review). The slice must still pass one record in
+  every cycle.
+* The histogram cache must likewise deliver ``hin_*`` and ``hout_tready``, and
+  take ``hout_*`` and ``hin_tready``, within 373.4 ps.
+
+The top's SDC in the hand-off states both budgets from the block's clock pins
+for the chip's own timing.
+
+Power grid
+~~~~~~~~~~
+
+The bump plan is that of release 1.0, a bump every 50 um for each supply with
+the ``VSS`` bumps offset by half a pitch, and the chip's bump map must meet it
+as for 1.0 (see `Power`_). The grid keeps every shape of 1.0 from M1 to M9 and
+adds metal on the two top layers only. M8 gets a second pair of straps
+halfway between each two of 1.0's, which halves its pitch to 7.2 um. M9 keeps
+its 24 straps in the places of the Supply pins table, so every bump lands as
+before, and gets five more 1.6 um straps over the lane strip: two ``VDD``
+over the lane columns and three ``VSS`` over the lane channel. Four of the new
+straps lie under bumps, so static IR drop is judged with 168 feed points a
+supply instead of 120 (signoff/power_sources_1200.toml). The drop rests on
+SRAM power estimates of 2.25 mW for each lane bank and 6.75 mW for each
+parent bank, 1.0's estimates scaled with the clock.
+
+Drop-in and hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 200.664 x 143.910 um, and the signal pins have the names, layers,
+places and order of the table in `Pins`_. The sign-off configuration of the
+speed grade has a ``[frozen]`` table that keeps ports, pins, pin order and
+outline against release 1.1's final database, so a moved pin fails sign-off.
+Beyond the budgets above, the chip has to take only the clock insertion of
+the speed grade's own tree (see `Clocks`_) and the five added M9 straps.
+
+``make speed-views-handoff`` writes the hand-off views of the final database
+into handoff/1.2: the LEF, the top's SDC of ``func`` and ``shift``, and
+Liberty at SS and FF in both modes.
+
+Spare cells
+~~~~~~~~~~~
 
 The base layers of speed grade 1200 carry spare cells for metal-only ECOs,
 about 1% of the cells. speed1200/spares.tcl places them after global placement,
