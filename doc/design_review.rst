@@ -232,12 +232,102 @@ on ``frozen`` and ``equiv``.
        nets from their guides with their old wires taken off
      - The ECO's routing and DRC checks, with their marker counts
 
+Speed grade 1200 review
+-----------------------
+
+The plan for speed grade 1200 was read against the requirements, the release
+run's worst paths, the closure and tree-trial records, the constraints, the
+bench and the unit benches, and the sign-off command's help on timing and
+scan. The ids S1 to S5 in this section are its own and are not those of the
+second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two of the planned path classes were one scan-read path, which no
+       planned fix reached. ``scanner/bin_group`` to
+       ``hist_port/parent_data`` (+37.8 ps at 937.5 ps) and
+       ``scanner/bin_valid`` to parent bank 1 ``ce_in`` (+64.1 ps) run
+       between registers, so at 833.3 ps they come to about -66 and -40 ps.
+       A later bank clock broke ``ce_in`` hold by 55 ps in the tree trials
+     - Serious
+     - The scan's parent read and the bank arbitration are decided one cycle
+       earlier and held in a flop, and the parent banks' enables and address
+       and the ``hin`` pop are driven from registers beside the banks. The
+       read data arrive in the same cycle as in 1.1
+       (speed1200/rtl_1_scan_read.patch)
+     - Both paths' slack at placement and at the tree stage (``make
+       speed-paths``, runs/trial_1200.rst). ``make speed-lockstep``, 8 seeds
+       of 2,000,000 cycles against 1.1, with its three mutants caught, and
+       ``make speed-formal``, bounded to 16 cycles. ``bench_scan_cycles``
+       1543 on the locked bench, as in 1.1
+   * - S2
+     - A lane write-back stage would break the scan's first read. The last
+       record would be written at edge 5, while the sequencer starts the
+       scan's reads on edge 5 (R15), so bin 0 would be read without the last
+       record and the locked ``node_pairs`` test fails at beat 0. No lane
+       write path is near failing
+     - Serious
+     - The record path and the accumulate stay as in 1.1. No patch of the
+       speed grade touches the ingress or the lanes
+     - The locked bench's ``node_pairs`` passes on the speed grade's RTL
+       (``make speed-bench``)
+   * - S3
+     - The DMA sits across the die, and its route does not get faster with
+       the clock, so the chip's part of the ingress budget shrinks on a
+       route that stays as long
+     - Serious
+     - The block keeps its 35% of each cycle, and the chip meets 542.3 ps on
+       its side, with a register slice on the DMA route where it needs one.
+       The integration notes state this as a requirement on the top
+     - The budget table in the integration notes (Speed grade 1200, Clocks
+       and budgets)
+   * - S4
+     - The speed grade's changes would land in files that 1.0 and 1.1 build
+       from. The unit benches check latencies of 21 and 15 against rtl/, the
+       constraints hold 610, 420 and 937.5 ps, and the tree, grid and
+       placement hooks serve the 1.0 rebuild that 1.1's ECO starts from
+     - Serious
+     - The speed grade's RTL patches, constraints, flow settings, hooks and
+       make targets are its own files under speed1200/. The shared files take
+       settings whose 1.0 values leave 1.0 and 1.1 unchanged: ``FLOW_CONFIG``,
+       ``FLOW_SDC_DIR`` and the ``*_EXTRA`` inputs in flow/flow.mk,
+       ``SDC_DIR`` in the analysis scripts, and the ``CTS_EDGE_TCL`` and
+       ``CTS_REPAIRED_TCL`` hooks in flow/cts_post.tcl, which do nothing when
+       unset
+     - Each release's unit benches on its own RTL (``make unit``, ``make
+       speed-unit``) in CI. For 1.0 and 1.1 unchanged, ``rebuilt`` and
+       ``record`` in a clean ``make signoff``, which was not yet run when
+       this row was written
+   * - S5
+     - Spare scan flops with tied inputs fail full scan. The floorplan check
+       requires every scan flop on a chain with its enable on ``scan_en``,
+       and a ``dont_touch`` flop stops the tree builder
+     - Serious
+     - The spare flops sit on the ``clk`` chains with their clock from the
+       nearest leaf, their enable on ``scan_en`` and their data tied, and are
+       free of ``dont_touch``. Only the spare gates, tie cells and tie nets
+       are kept from repair (speed1200/spares.tcl)
+     - ``make scan-shift`` on the tree database of run sparetry, the floorplan
+       check (``make flow-check``), ``make speed-spares`` and ``make
+       speed-spares-bad``
+
 Results
 -------
 
 Every bench run named above passes on the RTL of LANES = 6, together with
-coverage and mutants (runs/bench_mutants.rst). The rows covered by flow runs
-stand as follows.
+coverage and mutants (runs/bench_mutants.rst). The locked bench also passes on
+the speed grade's RTL (``make speed-bench``, 16 of 16 items, ``node_pairs``
+among them, with ``bench_scan_cycles=1543``). The rows covered by flow runs
+and by the speed grade's own checks stand as follows. Rows of the speed grade
+1200 review carry "1200" after their id.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +376,25 @@ stand as follows.
        after five iterations (6,726, 385, 201, 7, 0), and sign-off's ``drc``
        and ``routing`` pass on it
      - runs/eco_skip.rst (Route)
+   * - S1 (1200)
+     - In the trial of the 1.1 RTL at 833.3 ps, with placement estimates, the
+       scan read class stood at +19.9 ps at placement and +9.0 ps at the tree
+       stage. No run record gives these paths on the speed grade's own RTL
+       yet. ``make speed-lockstep`` passes 8 seeds of 2,000,000 core cycles
+       (about 1,000 scans each, with root nodes, ``hout`` stalls and core
+       resets), and ``make speed-lockstep-mutants`` catches all three mutants
+       (first mismatch at core cycles 547, 1,575 and 654 with seed 1). The formal miter
+       fails on its mutant at cycle 9
+     - runs/trial_1200.rst, speed1200/lockstep/README.rst
+   * - S4 (1200)
+     - Not yet run. No clean ``make signoff`` has been made since the speed
+       grade's files went in, so ``rebuilt`` and ``record`` for 1.0 and 1.1
+       have not been seen. ``make unit`` and ``make speed-unit`` run in CI
+     - None yet
+   * - S5 (1200)
+     - On the tree database of run sparetry all nine chains shift, holding
+       8,895 of 8,895 scan flops with the 56 spare flops among them, and
+       ``make flow-check`` passes. The count passes at 1.03% after placement
+       and 1.00% after the tree, fails on a database without spares, and
+       reports every fault put into a scratch copy
+     - runs/spares_1200.rst
