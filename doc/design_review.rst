@@ -296,9 +296,11 @@ second reading.
        placement hooks serve the 1.0 rebuild that 1.1's ECO starts from
      - Serious
      - The speed grade's RTL patches, constraints, flow settings, hooks and
-       make targets are its own files under speed1200/. The shared files take
-       settings whose 1.0 values leave 1.0 and 1.1 unchanged: ``FLOW_CONFIG``,
-       ``FLOW_SDC_DIR`` and the ``*_EXTRA`` inputs in flow/flow.mk,
+       make targets are its own files under speed1200/, beside its own
+       sign-off configuration. The files that every release builds from take
+       settings whose 1.0 values leave 1.0 and 1.1 unchanged:
+       ``FLOW_CONFIG``, ``FLOW_SDC_DIR`` and the ``*_EXTRA`` inputs in
+       flow/flow.mk,
        ``SDC_DIR`` in the analysis scripts, and the ``CTS_EDGE_TCL`` and
        ``CTS_REPAIRED_TCL`` hooks in flow/cts_post.tcl, which do nothing when
        unset
