@@ -385,8 +385,8 @@ and by the speed grade's own checks stand as follows. Rows of the speed grade
        yet. ``make speed-lockstep`` passes 8 seeds of 2,000,000 core cycles
        (about 1,000 scans each, with root nodes, ``hout`` stalls and core
        resets), and ``make speed-lockstep-mutants`` catches all three mutants
-       (first mismatch at core cycles 547, 1,575 and 654 with seed 1). The formal miter
-       fails on its mutant at cycle 9
+       (first mismatch at core cycles 547, 1,575 and 654 with seed 1). ``make speed-formal``
+       passes to 16 cycles, and the miter fails on its mutant at cycle 9
      - runs/trial_1200.rst, speed1200/lockstep/README.rst
    * - S4 (1200)
      - Not yet run. No clean ``make signoff`` has been made since the speed
