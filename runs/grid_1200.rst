@@ -126,4 +126,4 @@ Not checked
 - The ``ir-before`` command above used ``signoff/power_sources.toml``. The speed grade's
   configuration now includes the new feed points, so repeating it on the 1.1 database
   needs the old include back.
-- The integration notes still describe 1.0's grid and feed points.
+- The integration notes describe the speed grade's grid in their section on it.

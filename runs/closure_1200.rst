@@ -1,0 +1,72 @@
+Speed grade 1200: closure and sign-off runs
+===========================================
+
+The speed grade's first full run (``speed1200_full1``, commit 6dfb19d plus the views
+commit) built every stage from its own RTL in about 45 minutes on 8 threads. Global
+route repaired 4 setup endpoints to +1.1 ps in the flow's own mode, and detailed routing
+ended with 0 violations after 14 minutes (peak 22.5 GB). The ECO stage, on the extracted
+route, found func setup +7.6 ps at SS and hold -0.2 ps at FF, took the hold with
+threshold-voltage swaps and one delay cell in shift mode, and routed that cell.
+
+Sign-off of that run (``signoff run signoff/dardanelle_gbt_1200.toml``) passed 29 groups
+and failed ``clocks`` on one item::
+
+    fail port_skew/func/SS/clk: 0.04252 ns (at most 0.041665), parent_store/bank_read[0]$_DFF_P_/CLK
+         at 0.3128, mean 0.3553; 8 of 878 port registers over
+
+The eight were the parent store's two ``bank_read`` flops (new with the scan read change)
+and six ``hist_port`` registers on the east edge. Their leaves sat 38 to 42.5 ps ahead
+of the mean at SS. The tree stage had estimated every port register within 32.7 ps, so
+the estimate missed by about 10 ps here. The fix is the speed grade's first ECO step
+(speed1200/eco_port_clocks.tcl): on the extracted route, the leaf buffers of port
+registers more than 36 ps ahead of the mean go from LVT to RVT, which has the same
+footprint and needs no new wire. It swapped six leaves and took the worst port register
+from 42.5 to 34.1 ps in its own session, with setup unchanged. The ECO stage and the
+final stage then ran again (``speed1200_full2``).
+
+.. list-table:: Sign-off at SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - ``speed1200_full1``
+     - ``speed1200_full2``
+   * - Setup, func
+     - +6.9 ps (``rec_tdata[77]`` into ``ingress/record_hessian[5]``)
+     - +7.1 ps (same path)
+   * - Hold, worst of SS, TT and FF
+     - +2.2 ps
+     - +3.0 ps (FF, ``hin_tdata[99]`` into ``hist_port/parent_data[99]``)
+   * - Port registers from the mean, SS
+     - 42.5 ps, fail (limit 41.7)
+     - 34.2 ps
+   * - Clock slew, TT
+     - 26.9 ps
+     - 26.9 ps
+   * - Power, workload, TT
+     - 82.63 mW
+     - 82.62 mW
+   * - Static IR drop, VDD and VSS
+     - 1.40% and 1.80%
+     - 1.40% and 1.80%
+   * - Wire length
+     - 353,990 um
+     - 353,990 um
+   * - Verdict
+     - 29 passed, ``clocks`` and ``record`` failed
+     - 30 passed, ``record`` failed (no recorded row yet)
+
+The classes that set the margins: the ``rec_`` inputs (+7.1 ps, the port budget with a
+hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` flops
+(+4.2 ps at the tree stage) and the scanner's margin registers from the ingress totals
+(+6.5 ps at the tree stage). The scan read issue, the gain pipeline and the lane sums
+all had over 100 ps at the tree stage (runs/rtl_1200.rst).
+
+Not run
+-------
+
+``make signoff`` from a clean checkout, which rebuilds all three releases and compares
+1.0's and 1.1's views and records, was not run for this state. Release 1.0 was rebuilt
+through the tree stage from a clean build folder with the changed scripts (run
+``verify10``): its synthesis, floorplan, placement and tree databases are byte-identical
+to those of run canon1223, and ``make views`` on canon1223's final database with the
+changed view scripts gave byte-identical LEF, SDC and Liberty views.
