@@ -33,6 +33,37 @@ wiring and the same views (runs/eco_skip.rst, Repeatability), so ``make signoff`
 on a clean checkout signs off both releases against the committed views: run
 canonclean1223, 4,542 s, ``SIGNOFF PASS dardanelle_gbt: 30 passed`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``, with the own checks passing for both.
 
+Speed grade 1200 (release 1.2, not signed off)
+----------------------------------------------
+
+Speed grade 1200 is release 1.1's block at 833.3 ps, on base layers of its own with the
+same ports, pins, pin order and outline (variant ``speed1200``, speed1200/ and
+signoff/dardanelle_gbt_1200.toml). Its views from run ``speed1200_full2`` are in
+handoff/1.2. Its sign-off run on that database passed 30 groups, with ``record`` open
+until a ``--record`` run commits its row. No release run (``--release``) and no clean
+``make signoff`` of the three releases were made, so the speed grade has no release
+commit yet. Figures and the open items are in runs/closure_1200.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View (handoff/1.2)
+     - SHA-256
+   * - ``dardanelle_gbt.lef``
+     - c817d11291d277f73bcde4d43917e6fe4cbd83747f7de078bd085443149422e4
+   * - ``dardanelle_gbt_func.sdc``
+     - 25dcf7df1976a5a950153f1dc081ad50771352c6febf93b1c1d058b0e971297c
+   * - ``dardanelle_gbt_func_FF.lib``
+     - 170f92a15f95c41f074b86532d06f7ba22cb5eeb27ceb028947e309f8653bfa9
+   * - ``dardanelle_gbt_func_SS.lib``
+     - 1d9a7d92c7425690fb0d081dbc8ec434b0065a513ad441386276c34d23c1f5f2
+   * - ``dardanelle_gbt_shift.sdc``
+     - 6348c78e33d42835ad98a37d2beb9373c1da3778deed4ce917fe97b94e77e663
+   * - ``dardanelle_gbt_shift_FF.lib``
+     - 8d365a74ce94e17bc3b8bc1f72d64bb5546e9e11943ff13c85dcf7375531fec9
+   * - ``dardanelle_gbt_shift_SS.lib``
+     - 294955892b76698ca65abfa1a2519a06717b8132bbe4e09761c1b040baab38f1
+
 Release 1.1
 -----------
 

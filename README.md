@@ -47,6 +47,28 @@ rewired, no 1.0 cell moved, 7 resized by the timing ECO (run canonskip1223).
 | Power, workload, TT | 72.07 mW | 72.10 mW |
 | Cells added, moved, removed, resized against 1.0 | | 156, 0, 0, 7 |
 
+Speed grade 1200 runs `clk` at 833.3 ps (1.2 G records a second) with release 1.1's
+function, ports, pins, pin order and outline, on base layers of its own built from its
+own RTL (speed1200/: the 1.1 RTL with three patches, its own constraints, flow settings,
+hooks and sign-off configuration signoff/dardanelle_gbt_1200.toml). We kept it in its own
+files, with settings in flow/flow.mk and two hooks in flow/cts_post.tcl that are empty for
+1.0 and 1.1, so that their stamps, databases and views stay as they were. It carries 560
+spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip. **It is not
+signed off yet.** Its sign-off run on run speed1200_full2 passed every group but
+`record`, which needs the `--record` run, and `make signoff` from a clean checkout has
+not been run for the three releases together (runs/closure_1200.rst).
+
+| Figure, sign-off at SS unless named | 1.2, run speed1200_full2 |
+| --- | --- |
+| Setup, func | +7.1 ps |
+| Hold, worst of SS, TT and FF | +3.0 ps (FF) |
+| Port registers from the mean | 34.2 ps (limit 41.7) |
+| Cells, synthesized | 54,670 |
+| Wire length | 353,990 um |
+| Power, workload, TT | 82.62 mW |
+| Static IR drop, VDD and VSS | 1.40% and 1.80% |
+| Spare cells | 560 (504 gates, 56 scan flops), 0.98% |
+
 The table below holds the figures of the first 1.0 release run (commit 77f896e); those of the present databases are in the table above.
 
 ## Targets and results
