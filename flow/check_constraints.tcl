@@ -13,6 +13,9 @@ if {[info exists ::env(CHECK_SDC)]} {
   set sdc $::env(CHECK_SDC)
 }
 set failed 0
+set channel [open $sdc]
+set scan_en_setup_false [regexp -line {^\s*set_false_path -setup -from \[get_ports scan_en\]} [read $channel]]
+close $channel
 
 # Runs a command and returns what it printed, warnings included.
 proc captured {command} {
@@ -50,6 +53,11 @@ foreach line [split $setup_log \n] {
     continue
   }
   if {$mode eq "func" && [regexp {^scan_(en|in\[[0-9]+\]|out\[[0-9]+\])$|/SI$} $item]} {
+    continue
+  }
+  # The speed grade's flow mode declares setup from scan_en false (shift mode times it),
+  # which leaves the scan enable pins without a setup check there.
+  if {$mode eq "flow" && $scan_en_setup_false && [regexp {/SE$} $item]} {
     continue
   }
   lappend findings $item
