@@ -40,3 +40,7 @@ sparetry,placement,-4.5,-8.1,-8.1,0.193,,,,"1.1 RTL at 833.3 ps with 560 spare c
 gridtry,floorplan,,,,,,,54,"1.1 RTL at 833.3 ps with speed1200/pdn.tcl (SPEED_TRIAL=1); source of signoff/power_sources_1200.toml, 168 feed points per supply; M8 and M9 straps equal to gridswap's; see grid_1200.rst"
 ir-before,sign-off power and ir,,,,,,,,"release 1.1's final database with 1.0's grid at 833.3 ps (-D variant=skip): 80.79 mW, VDD 2.14% (15.0 mV), VSS 2.98% (20.8 mV), both at the lane 1 bank; see grid_1200.rst"
 gridswap,sign-off power and ir,,,,,,,,"copy of release 1.1's final database with the speed grade's grid (make speed-grid-ir), not a speed-grade database: 80.79 mW, VDD 1.30% (9.06 mV), VSS 1.80% (12.6 mV), both at the lane 1 bank; grid 7 of 7; no DRC; see grid_1200.rst"
+trial1200n,tree stage,-6.9,-12.5,,,,,,"1.1 RTL at 833.3 ps with 1.0's flow and no speed-grade hooks; ingress mean skew 27.2 ps, 910 RVT HB4xp67 hold cells; see trial_1200.rst and ingress_1200.rst"
+trial1200b,tree stage,0.0,0.0,,,,,,"1.1 RTL with the speed grade's tree-stage hooks; ingress mean skew 12.5 ps, ingress setup +15.8 ps worst; see ingress_1200.rst"
+speed1200_full1,sign-off,6.9,0,2.2,0,0,8383.9,,"speed grade RTL, first full run: SIGNOFF FAIL 29 passed, clocks port_skew 42.5 ps (limit 41.7), record; see closure_1200.rst"
+speed1200_full2,sign-off,7.1,0,3.0,0,0,8383.9,,"with the ECO step's leaf swaps: 30 passed, port registers 34.2 ps from the mean; --record at abe1cb5 SIGNOFF PASS dardanelle_gbt_1200 30 passed; 82.62 mW, IR 1.40/1.80%, wire 353,990 um"

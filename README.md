@@ -53,10 +53,11 @@ own RTL (speed1200/: the 1.1 RTL with three patches, its own constraints, flow s
 hooks and sign-off configuration signoff/dardanelle_gbt_1200.toml). We kept it in its own
 files, with settings in flow/flow.mk and two hooks in flow/cts_post.tcl that are empty for
 1.0 and 1.1, so that their stamps, databases and views stay as they were. It carries 560
-spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip. **It is not
-signed off yet.** Its sign-off run on run speed1200_full2 passed every group but
-`record`, which needs the `--record` run, and `make signoff` from a clean checkout has
-not been run for the three releases together (runs/closure_1200.rst).
+spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip. `signoff run
+--record` on its database (run speed1200_full2, commit abe1cb5) ended `SIGNOFF PASS
+dardanelle_gbt_1200: 30 passed`. **It is not released yet:** no `--release` run was made,
+and `make signoff` from a clean checkout has not been run for the three releases together
+(runs/closure_1200.rst).
 
 | Figure, sign-off at SS unless named | 1.2, run speed1200_full2 |
 | --- | --- |
