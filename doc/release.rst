@@ -39,7 +39,7 @@ Speed grade 1200 (release 1.2, not signed off)
 Speed grade 1200 is release 1.1's block at 833.3 ps, on base layers of its own with the
 same ports, pins, pin order and outline (variant ``speed1200``, speed1200/ and
 signoff/dardanelle_gbt_1200.toml). Its views from run ``speed1200_full2`` are in
-handoff/1.2. ``signoff run --record`` on that database at commit abe1cb5 ended
+handoff/1.2. ``signoff run --record`` on that database from the files of commit ae62312 ended
 ``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``, and its figures are in runs/signoff.csv.
 No release run (``--release``) and no clean
 ``make signoff`` of the three releases were made, so the speed grade has no release

@@ -53,7 +53,7 @@ final stage then ran again (``speed1200_full2``).
      - 353,990 um
    * - Verdict
      - 29 passed, ``clocks`` and ``record`` failed
-     - 30 passed, ``record`` failed (no recorded row yet); ``--record`` at abe1cb5: ``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``
+     - 30 passed, ``record`` failed (no recorded row yet); ``--record`` from the files of ae62312: ``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``
 
 The classes that set the margins: the ``rec_`` inputs (+7.1 ps, the port budget with a
 hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` flops
