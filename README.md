@@ -54,7 +54,7 @@ hooks and sign-off configuration signoff/dardanelle_gbt_1200.toml). We kept it i
 files, with settings in flow/flow.mk and two hooks in flow/cts_post.tcl that are empty for
 1.0 and 1.1, so that their stamps, databases and views stay as they were. It carries 560
 spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip. `signoff run
---record` on its database (run speed1200_full2, commit abe1cb5) ended `SIGNOFF PASS
+--record` on its database (run speed1200_full2, from the files of commit ae62312) ended `SIGNOFF PASS
 dardanelle_gbt_1200: 30 passed`. **It is not released yet:** no `--release` run was made,
 and `make signoff` from a clean checkout has not been run for the three releases together
 (runs/closure_1200.rst).
