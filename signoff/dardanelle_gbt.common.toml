@@ -22,6 +22,12 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 [power]
 workload = "test=workload"
 
+# core reset swept across the copy of a node's results
+[[extra_bench]]
+top = "reset_race_tb"
+files = ["tests/reset_race_tb.sv"]
+timescale = "1ns/1fs"
+
 # coverage
 [[coverage.exclude]]
 module = "gbt_sequencer"
