@@ -61,6 +61,40 @@ hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` f
 (+6.5 ps at the tree stage). The scan read issue, the gain pipeline and the lane sums
 all had over 100 ps at the tree stage (runs/rtl_1200.rst).
 
+ECO route
+---------
+
+A later metal-only ECO on the spares must keep the base layers and almost all of the
+wiring, so every ECO route on the speed grade is counted here beside its cells. The ECO
+stage of ``speed1200_full2`` changed 34 cells and rerouted 148 of 57,371 nets. Release
+1.1's functional ECO rerouted 6,979 nets for 156 cells (runs/eco_skip.rst).
+
+.. list-table:: ECO stage of ``speed1200_full2`` (logs 5_4_eco_*)
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Nets rerouted
+   * - Port-register leaves, LVT to RVT (``FLW-0991``)
+     - 6 swapped
+     - 0
+   * - Hold at FF in func, threshold-voltage swaps (``FLW-0954``)
+     - 26 swapped
+     - 0
+   * - Hold at FF in shift, one delay cell and one swap (``FLW-0965``, ``FLW-0954``)
+     - 1 added, 1 swapped
+     - 148
+   * - Total
+     - 1 added, 33 swapped, 0 moved
+     - 148 (0.26%)
+
+Swaps keep the footprint and need no new wire. The one delay cell, on the scan input of
+``lanes[0].lane_unit/written_gradient[21]``, changed 2 nets. The router took the wires
+off every net whose guide passes within 5 um of the cell (146 more) and routed all 148
+from their guides (``FLW-0971``). The step also took the tree's non-default spacing off
+31 clock nets, whose wires stayed as they were. A spare ECO should keep that 5 um reach
+or narrow it.
+
 Not run
 -------
 
