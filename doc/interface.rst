@@ -508,8 +508,9 @@ Ordering rules
      - Before the station sees the acknowledge, ``done`` stays clear and the
        results keep their values. While the acknowledge crosses to
        ``ring_clk``, ``done`` may be set with the node's totals and either
-       both splits or neither. ``core_reset`` is set in every case, and the
-       node must be run again
+       both splits or neither. The splits are cleared two ``clk`` edges after
+       ``rst_n`` falls, so a copy after that shows neither. ``core_reset`` is
+       set in every case, and the node must be run again
    * - Records offered before a start
      - Held off by ``rec_tready`` until the start is taken
    * - ``hout`` stalled and ``hin`` full

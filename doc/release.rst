@@ -412,8 +412,12 @@ Nothing is left in signoff/pending. These limits stay:
 - The ingress input paths are the closest to their limit (+3.0 ps in 1.1, +3.2 ps
   in 1.0, at SS). Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
-- Mutant survivor 103 (the core reset term of the scanner's clock-gate enable) is
-  left; its only visible outcome is an allowed one.
+- Mutant 103 (the core reset term of the scanner's clock-gate enable, 101 in the
+  speed grade) is not equivalent. Without that term a core reset leaves an idle
+  scanner's splits in place, and a copy that races the reset shows both splits where
+  the design shows neither. The extra bench ``reset_race_tb`` sweeps the reset across
+  the copy and catches it in every full sign-off run. Extra benches do not count at
+  ``--release``, where it stays a survivor within the bars.
 - The coverage point at gbt_hist_port.sv line 82 cannot be reached and is not
   excluded, because its text repeats in that file.
 - ``scan_en`` is held constant in both modes, so no path from it is timed. It must

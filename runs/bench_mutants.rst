@@ -55,10 +55,6 @@ Survivors that cannot change an output
 
 These stay as survivors. No test was added, and the design was not changed.
 
-- The scanner's clock-gate enable without the core reset term (control 104).
-  A reset during a scan keeps the gate open through ``scanning``. An idle
-  scanner holds no valid bin, and its stale results are cleared by the next
-  scan start before they are read.
 - ``~candidates_done`` stuck in the candidate step (control 107). The extra
   step writes back the same state, and the tags of invalid pipeline entries are
   never read.
@@ -68,6 +64,60 @@ These stay as survivors. No test was added, and the design was not changed.
 - ``scan_start`` in the reset of ``left_valid`` (default draw). The tool
   later proved it equivalent: ``operand_valid`` is always low when a scan
   starts.
+
+Reset race at the results copy
+------------------------------
+
+The scanner's clock-gate enable without the core reset term (control 104 in this
+first draw, 103 at six lanes in 1.0 and 1.1, 101 in the speed grade) was first listed
+here as unable to change an output. That was wrong. With the mutant a core reset while
+the scanner idles does not clear its splits. If the reset lands while the node's
+acknowledge crosses to ``ring_clk``, the station copies both splits where the design
+copies neither. Both outcomes are allowed by the interface's ordering rules, so the
+locked bench cannot tell them apart.
+
+The extra bench ``reset_race_tb`` (tests/reset_race_tb.sv, ``[[extra_bench]]`` in the
+common sign-off configuration) runs one normal node, learns the ring edge that copies
+its results, and then repeats the node with ``rst_n`` pulled low at every ``clk`` period
+from 30 ns before to 10 ns after that edge. The outcomes must come in order (done clear,
+then neither split, then both splits) and each must be seen.
+
+.. list-table:: Outcomes over the sweep
+   :header-rows: 1
+
+   * - RTL
+     - Resets
+     - Done clear
+     - Neither
+     - Both
+     - Verdict
+   * - 1.0 and 1.1, 937.5 ps
+     - 44
+     - 11
+     - 21
+     - 12
+     - BENCH PASS
+   * - Speed grade, 833.3 ps
+     - 51
+     - 13
+     - 24
+     - 14
+     - BENCH PASS
+   * - 1.0 with the mutant
+     - 44
+     - 11
+     - 0
+     - 33
+     - BENCH FAIL neither split never seen
+
+With the bench in, sign-off's mutant check reads ``103,control,caught,reset_race_tb.default``
+for 1.0 and 1.1 and ``101,control,caught`` for the speed grade (``signoff run --only
+bench,mutants``). Each of the bench's other checks was seen to fail once on a scratch copy:
+the sweep reversed, a window that misses the early or late outcomes, and the RTL without
+the reset of the sibling result. Extra benches count for coverage and mutants but not at
+``--release`` and not in gate-level simulation, so at a release the mutant is still a
+survivor, within the bars. The bench stops ``ring_clk`` while both resets are low between
+trials so that every trial starts from the same clock phase.
 
 Coverage points not reached
 ---------------------------
