@@ -61,6 +61,25 @@ hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` f
 (+6.5 ps at the tree stage). The scan read issue, the gain pipeline and the lane sums
 all had over 100 ps at the tree stage (runs/rtl_1200.rst).
 
+Release run
+-----------
+
+``signoff run signoff/dardanelle_gbt_1200.toml --release`` on the database of
+``speed1200_full2``, from the files of commit 0112f01, compared the lock and the recorded
+figures and ended::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 97 s
+    PASS  clocks       16 of 16 items passed, 597 s
+    PASS  ir           2 of 2 items passed, 647 s
+    PASS  drc          3 of 3 items passed, 945 s
+    PASS  mutants      2 of 2 items passed, 987 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels, faults
+
+At the release the mutant check counts only the locked bench, so the scanner gate's
+reset term (mutant 101) survives there, with 19 of 20 control mutants caught (runs/bench_mutants.rst).
+
 ECO route
 ---------
 

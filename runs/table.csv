@@ -44,3 +44,4 @@ trial1200n,tree stage,-6.9,-12.5,,,,,,"1.1 RTL at 833.3 ps with 1.0's flow and n
 trial1200b,tree stage,0.0,0.0,,,,,,"1.1 RTL with the speed grade's tree-stage hooks; ingress mean skew 12.5 ps, ingress setup +15.8 ps worst; see ingress_1200.rst"
 speed1200_full1,sign-off,6.9,0,2.2,0,0,8383.9,,"speed grade RTL, first full run: SIGNOFF FAIL 29 passed, clocks port_skew 42.5 ps (limit 41.7), record; see closure_1200.rst"
 speed1200_full2,sign-off,7.1,0,3.0,0,0,8383.9,,"with the ECO step's leaf swaps: 30 passed, port registers 34.2 ps from the mean; --record from the files of ae62312 SIGNOFF PASS dardanelle_gbt_1200 30 passed; 82.62 mW, IR 1.40/1.80%, wire 353,990 um"
+speed1200_full2,release,7.1,0,3.0,0,0,8383.9,56.1,"signoff run --release from the files of 0112f01, lock and record compared: SIGNOFF PASS dardanelle_gbt_1200 31 passed (antenna, levels, faults not applicable); mutants 30 of 30 and 19 of 20 (101 survives without extra benches)"
