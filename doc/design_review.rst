@@ -278,7 +278,9 @@ second reading.
      - The record path and the accumulate stay as in 1.1. No patch of the
        speed grade touches the ingress or the lanes
      - The locked bench's ``node_pairs`` passes on the speed grade's RTL
-       (``make speed-bench``)
+       (``make speed-bench``). ``make speed-accumulate-paths`` on run
+       speed1200_full2 gives the lane paths +125.0 ps at SS with no
+       exception on them
    * - S3
      - The DMA sits across the die, and its route does not get faster with
        the clock, so the chip's part of the ingress budget shrinks on a

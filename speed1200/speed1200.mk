@@ -332,3 +332,11 @@ speed-image:
 	  --min-width 1200 --max-bytes $(IMAGES_MAX_BYTES)
 	@test -s $(SPEED_IMAGE_OUT) || { echo "speed-image: FAIL, no $(SPEED_IMAGE_OUT)"; exit 1; }
 	@echo "speed-image: wrote $(SPEED_IMAGE_OUT), $$(stat -c %s $(SPEED_IMAGE_OUT)) bytes"
+
+# Lane accumulate and forwarding paths of the speed grade at SS, on its final database
+# with sign-off's parasitics and its own constraints, with no exception on them
+.PHONY: speed-accumulate-paths
+speed-accumulate-paths: speed-constraints
+	$(MAKE) --no-print-directory accumulate-paths ACCUM_DB=$(SPEED_RESULTS)/6_final.odb \
+	  ACCUM_SPEF=$(SPEED_OUT)/parasitics/SS.spef ACCUM_SDC_FUNC=$(SPEED_SDC)/func.sdc \
+	  ACCUM_SDC_SHIFT=$(SPEED_SDC)/shift.sdc ACCUM_DIR=build/accum-speed1200
