@@ -114,6 +114,26 @@ from their guides (``FLW-0971``). The step also took the tree's non-default spac
 31 clock nets, whose wires stayed as they were. A spare ECO should keep that 5 um reach
 or narrow it.
 
+Own checks
+----------
+
+``make speed-own-checks`` on the final database of ``speed1200_full2`` (commit 356e905's
+files) passed every check::
+
+    trace: 9 chains hold 9210 of 9210 scan flops
+    scan_shift: pass
+    port_clocks: pass
+    pass: utilization at the floorplan 54.4% (target 54% +- 2)
+    pass: SLVT 21.2% of 56996 cells (at most 35%)
+    pass: spare flops on the clk chains
+    flow-check: PASS
+    xcheck: pass
+    pass: 560 spares (504 gates, 56 flops) for 56996 cells, 0.98% (at least 0.8%)
+    pass: spares in 9 of 9 regions of the core
+    FAIL: 0 spares (0 gates, 0 flops) for 55418 cells, 0.00% (at least 0.8%)
+    speed-spares-bad: PASS, the count fails without spares
+    speed-own-checks: pass
+
 Not run
 -------
 
