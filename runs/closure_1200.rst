@@ -117,8 +117,8 @@ or narrow it.
 Own checks
 ----------
 
-``make speed-own-checks`` on the final database of ``speed1200_full2`` (commit 356e905's
-files) passed every check::
+``make speed-own-checks`` on the final database of ``speed1200_full2`` (from the files
+of commit 4350f81) passed every check::
 
     trace: 9 chains hold 9210 of 9210 scan flops
     scan_shift: pass
