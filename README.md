@@ -143,7 +143,7 @@ where they are missing.
 | `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells with an incremental route (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
 | `make flow-ci` | the flow through placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every stage of both releases, the views, the whole sign-off of each (signoff/dardanelle_gbt.toml for 1.0, signoff/dardanelle_gbt_skip.toml for 1.1) and the project's own checks on each final database; fails when any of them fails |
+| `make signoff` | every stage of all three releases, their views, the whole sign-off of each (signoff/dardanelle_gbt.toml for 1.0, signoff/dardanelle_gbt_skip.toml for 1.1, signoff/dardanelle_gbt_1200.toml for the speed grade) and the project's own checks on each final database; fails when any of them fails |
 | `make own-checks` | scan shift on every chain, port-register clocks, floorplan, layers, utilization and SLVT share, four-state reset |
 | `make views`, `make views-handoff` | the hand-off views of a variant (`FLOW_VARIANT=base` for 1.0, `skip` for 1.1) from its final database and its own extraction, into build/views/VARIANT; the second copies the text views to handoff/1.0 or handoff/1.1 |
 | `make views-check`, `make views-check-bad` | the Liberty views against the block's own timing; the second passes only if the check fails on a wrong model |
@@ -168,11 +168,14 @@ Speed grade 1200 (speed1200/speed1200.mk) has its own targets:
 | `make speed-grid-ir`, `make speed-power-sources` | static IR drop of the speed grade's grid on a regridded copy of the 1.1 database, and the feed points under the same bumps |
 | `make speed-views`, `make speed-views-handoff`, `make speed-image` | hand-off views into build/views/speed1200 and handoff/1.2, and the layout picture with the spares marked |
 | `make speed-flow-ci`, `make speed-early` | the flow through placement with its checks, and early sign-off |
+| `make speed-accumulate-paths` | the lane accumulate and forwarding paths of the speed grade's final database at SS, with no exception on them |
 | `make speed-signoff` | the speed grade's whole sign-off and own checks (part of `make signoff`) |
 
 `make skip-model-test`, `make skip-synth`, `make skip-final`, `make skip-bench`, `make skip-ci-function`, `make skip-signoff` and `make eco-image` build and check release 1.1 (eco/skip.mk). `make signoff` builds each release's views ahead of its sign-off run, so new views are built with `make views`, copied with `make views-handoff` and committed before a release run.
 
-`.ci/run` runs the model tests, the unit benches, the function checks of both
-releases (release 1.1 on its patched copy), the flow through placement with its
-checks, and the early sign-off. Its last line
-is `ci: N passed, N failed`.
+The test command is `.ci/run`. It runs the model tests, each release's unit benches
+on its own RTL, the bench, coverage and mutant checks of all three releases (1.1 and
+the speed grade on their patched copies), the speed grade's lockstep against 1.1 with
+its mutants, and for 1.0 and the speed grade the flow through placement with its
+checks and early sign-off. Its last line is `ci: N passed, N failed`. The 1.0 and 1.1
+layouts are judged by `make signoff`.
