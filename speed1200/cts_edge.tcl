@@ -64,6 +64,20 @@ proc driver_of {net} {
 set leaves [lsort [lmap inst [$block getInsts] {
   expr {[string match clkbuf_leaf_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
+# global_connect takes new cells master by master, in an order that changes from run to
+# run, and the supply nets keep that order. The router then routed two builds of the same
+# tree differently. So each repeater gets its supplies here, in the order it is made.
+proc connect_supplies {inst} {
+  set block [$inst getBlock]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      $iterm setSpecial
+    }
+  }
+}
+
 set repeated 0
 set early_leaves {}
 foreach name $leaves {
@@ -128,6 +142,7 @@ foreach name $leaves {
   [$leaf findITerm A] connect $net
   $repeater setLocation {*}$spot
   $repeater setPlacementStatus PLACED
+  connect_supplies $repeater
   incr repeated
   utl::info FLW 986 [format "%s: repeater at %.1f, %.1f on a %.1f um feed from %s." $name \
     [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}] \
