@@ -66,7 +66,7 @@ set leaves [lsort [lmap inst [$block getInsts] {
 }]]
 # global_connect takes new cells master by master, in an order that changes from run to
 # run, and the supply nets keep that order. The router then routed two builds of the same
-# tree differently. So each repeater gets its supplies here, in the order it is made.
+# tree differently. So each repeater gets its supplies as it is made.
 proc connect_supplies {inst} {
   set block [$inst getBlock]
   foreach iterm [$inst getITerms] {
@@ -78,6 +78,8 @@ proc connect_supplies {inst} {
   }
 }
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow canonical.tcl]
+canonical_begin
 set repeated 0
 set early_leaves {}
 foreach name $leaves {
@@ -149,6 +151,20 @@ foreach name $leaves {
     [expr {$length / double($dbu)}] [$parent getName]]
 }
 utl::info FLW 987 "Repeaters on $repeated leaf feeds longer than [expr {$longest / double($dbu)}] um."
+
+# The repeaters take object numbers freed earlier in the stage, in an order that changes
+# from run to run. They are made again in order of place, and their supplies marked as
+# global_connect marks them.
+canonical_end "leaf repeaters"
+foreach inst [$block getInsts] {
+  if {[string match clkrep_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        $iterm setSpecial
+      }
+    }
+  }
+}
 
 # The other registers that capture ingress ports move to the nearest early leaf.
 set reach [expr {40 * $dbu}]
