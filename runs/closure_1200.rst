@@ -30,30 +30,77 @@ final stage then ran again (``speed1200_full2``).
    * - Figure
      - ``speed1200_full1``
      - ``speed1200_full2``
+     - ``speed1200_full3``
    * - Setup, func
      - +6.9 ps (``rec_tdata[77]`` into ``ingress/record_hessian[5]``)
      - +7.1 ps (same path)
+     - +9.4 ps (``rec_tdata[74]`` into ``ingress/record_hessian[2]``)
    * - Hold, worst of SS, TT and FF
      - +2.2 ps
      - +3.0 ps (FF, ``hin_tdata[99]`` into ``hist_port/parent_data[99]``)
+     - +3.8 ps (FF, ``hin_tdata[91]`` into ``hist_port/parent_data[91]``)
    * - Port registers from the mean, SS
      - 42.5 ps, fail (limit 41.7)
      - 34.2 ps
+     - 32.3 ps
    * - Clock slew, TT
      - 26.9 ps
      - 26.9 ps
+     - 27.9 ps
    * - Power, workload, TT
      - 82.63 mW
+     - 82.62 mW
      - 82.62 mW
    * - Static IR drop, VDD and VSS
      - 1.40% and 1.80%
      - 1.40% and 1.80%
+     - 1.39% and 1.80%
    * - Wire length
      - 353,990 um
      - 353,990 um
+     - 354,049 um
    * - Verdict
      - 29 passed, ``clocks`` and ``record`` failed
      - 30 passed, ``record`` failed (no recorded row yet); ``--record`` from the files of ae62312: ``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``
+     - 30 passed, ``rebuilt`` failed against full2's views; after the new views, ``--record`` from the files of 0b70e1f: ``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` on a clean checkout of commit 4350f81, from an
+empty build folder (run ``clean1200``), signed off 1.0 and 1.1 with their views, records
+and own checks, and then stopped in the speed grade's ECO route after 6,493 s::
+
+    SIGNOFF PASS dardanelle_gbt: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna, levels, faults
+    [ERROR DRT-1231] Pin scanner/result_gain\[21\]$_DFF_P_/SE does not have access point
+    signoff: 1.0 pass, 1.1 pass, speed grade 1200 FAIL
+
+The speed grade had not rebuilt the database of ``speed1200_full2``. Its floorplan and
+placement were byte-identical to full2's and its tree database gave the same DEF, but the
+tree databases differed in two things that DEF does not show. The tree hook
+(speed1200/cts_edge.tcl) adds 67 leaf repeaters and then called ``global_connect``, which
+joined them to VDD and VSS master by master in an order that changed between runs. The
+repeaters also took object numbers freed earlier in the stage, in an order that changed
+too. Detailed routing then took a different path in each build, and in this one the ECO
+route's scan-enable net found no access point at one pin.
+
+The fix (commits 1f1a4c0 and 8f889e5) connects each repeater's supplies as it is made and
+then makes the repeaters again in order of place with flow/canonical.tcl, as the repairs
+already are. Two builds from the tree stage at different paths (``speed1200_full3`` in
+the working build, and the same stages in the clean checkout's build) then gave
+byte-identical databases at every stage::
+
+    4_cts.odb        d4e2dd9ed29d  d4e2dd9ed29d
+    5_2_route.odb    c6f9f5ae4787  c6f9f5ae4787
+    5_4_eco_8.odb    8a4de4d170ef  8a4de4d170ef
+    6_final.odb      8a1ba886fd04  8a1ba886fd04
+
+``speed1200_full3`` is the speed grade's database from here on. The ECO stage found
+func setup +9.3 ps and port registers 41.7 ps from the mean before its leaf swaps (32.3
+after), and the same single delay cell in shift mode as full2. Sign-off on it passed
+every group but ``rebuilt``, whose committed views were still full2's. The views of
+full3 are now in handoff/1.2.
 
 The classes that set the margins: the ``rec_`` inputs (+7.1 ps, the port budget with a
 hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` flops
@@ -85,10 +132,11 @@ ECO route
 
 A later metal-only ECO on the spares must keep the base layers and almost all of the
 wiring, so every ECO route on the speed grade is counted here beside its cells. The ECO
-stage of ``speed1200_full2`` changed 34 cells and rerouted 148 of 57,371 nets. Release
+stage of ``speed1200_full3`` changed 12 cells and rerouted 148 of 57,371 nets
+(``speed1200_full2``: 34 cells, the same 148 nets). Release
 1.1's functional ECO rerouted 6,979 nets for 156 cells (runs/eco_skip.rst).
 
-.. list-table:: ECO stage of ``speed1200_full2`` (logs 5_4_eco_*)
+.. list-table:: ECO stage of ``speed1200_full3`` (logs 5_4_eco_*)
    :header-rows: 1
 
    * - Step
@@ -98,13 +146,13 @@ stage of ``speed1200_full2`` changed 34 cells and rerouted 148 of 57,371 nets. R
      - 6 swapped
      - 0
    * - Hold at FF in func, threshold-voltage swaps (``FLW-0954``)
-     - 26 swapped
+     - 4 swapped
      - 0
    * - Hold at FF in shift, one delay cell and one swap (``FLW-0965``, ``FLW-0954``)
      - 1 added, 1 swapped
      - 148
    * - Total
-     - 1 added, 33 swapped, 0 moved
+     - 1 added, 11 swapped, 0 moved
      - 148 (0.26%)
 
 Swaps keep the footprint and need no new wire. The one delay cell, on the scan input of

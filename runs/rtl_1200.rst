@@ -93,17 +93,17 @@ Record path and accumulate, unchanged
 
 No patch touches the ingress or the lanes (design review S2). ``make
 speed-accumulate-paths`` times the lane accumulate and forwarding paths at SS on the
-final database of ``speed1200_full2`` with sign-off's parasitics and the speed grade's
+final database of ``speed1200_full3`` with sign-off's parasitics and the speed grade's
 constraints, and lists every exception of both modes::
 
     protected: 780 D pins (sum, written and hit registers), cone of 20294 pins on 5853 cells
     unannotated drivers in the cone: none
     exceptions in func: 10; ... lane accumulate and forwarding logic: not reached
-    worst slack of the lane paths: 125.0 ps
+    worst slack of the lane paths: 120.7 ps
     accumulate_paths: pass
 
-The accumulate stays single-cycle at 833.3 ps with +125.0 ps, against +163.6 ps at
-937.5 ps in 1.0. The only lane pin under an exception is the scan input of
+The accumulate stays single-cycle at 833.3 ps with +120.7 ps (+125.0 ps on
+``speed1200_full2``), against +157.9 ps at 937.5 ps on 1.0's database of run canon1223. The only lane pin under an exception is the scan input of
 ``lanes[0].lane_unit/written_gradient[21]``, the first flop of a chain, whose path from
 ``scan_in`` is bounded by a max delay in func.
 

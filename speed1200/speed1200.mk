@@ -81,8 +81,8 @@ speed-unit: speed-rtl
 	  UNIT_GAIN_LATENCY=$(SPEED_GAIN_LATENCY)
 
 # Spare cells in a database: the count by kind and region with its checks, and the list
-# for the integration notes. DB names the database, by default the variant's placement.
-SPARE_DB = $(if $(filter command line,$(origin DB)),$(DB),$(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/3_place.odb)
+# for the integration notes. DB names the database, by default the variant's final one.
+SPARE_DB = $(if $(filter command line,$(origin DB)),$(DB),$(FLOW_WORK)/results/asap7/dardanelle_gbt/$(SPEED_VARIANT)/6_final.odb)
 SPARE_BAD_DB ?= $(FLOW_WORK)/results/asap7/dardanelle_gbt/skip/6_final.odb
 SPARE_LIST ?= doc/spares_1200.rst
 .PHONY: speed-spares speed-spares-bad speed-spare-list
