@@ -27,23 +27,27 @@ which its release run was made.
      - c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (run canonskip1223)
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
+   * - 1.2, speed grade 1200
+     - 7e4fa08 (run speed1200_full3)
+     - variant ``speed1200``, base layers of its own from the 1.1 RTL with the speed grade's patches
+     - 2
 
 A clean checkout rebuilds both databases with the same cells, placement and
 wiring and the same views (runs/eco_skip.rst, Repeatability), so ``make signoff``
 on a clean checkout signs off both releases against the committed views: run
 canonclean1223, 4,542 s, ``SIGNOFF PASS dardanelle_gbt: 30 passed`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``, with the own checks passing for both.
 
-Speed grade 1200 (release 1.2, not signed off)
-----------------------------------------------
+Speed grade 1200 (release 1.2)
+------------------------------
 
 Speed grade 1200 is release 1.1's block at 833.3 ps, on base layers of its own with the
 same ports, pins, pin order and outline (variant ``speed1200``, speed1200/ and
-signoff/dardanelle_gbt_1200.toml). Its views from run ``speed1200_full2`` are in
-handoff/1.2. ``signoff run --record`` on that database from the files of commit ae62312 ended
-``SIGNOFF PASS dardanelle_gbt_1200: 30 passed``, and its figures are in runs/signoff.csv.
-No release run (``--release``) and no clean
-``make signoff`` of the three releases were made, so the speed grade has no release
-commit yet. Figures and the open items are in runs/closure_1200.rst.
+signoff/dardanelle_gbt_1200.toml). Its database is that of run ``speed1200_full3``,
+whose every stage a second build at another path repeated byte for byte. ``signoff run
+signoff/dardanelle_gbt_1200.toml --release`` from commit 7e4fa08, with the lock and the
+recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not
+applicable: antenna, levels, faults``. The views below are in handoff/1.2. The closure,
+the runs that came before and the clean rebuild are in runs/closure_1200.rst.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +57,84 @@ commit yet. Figures and the open items are in runs/closure_1200.rst.
    * - ``dardanelle_gbt.lef``
      - c817d11291d277f73bcde4d43917e6fe4cbd83747f7de078bd085443149422e4
    * - ``dardanelle_gbt_func.sdc``
-     - 25dcf7df1976a5a950153f1dc081ad50771352c6febf93b1c1d058b0e971297c
+     - 15f544f71afc8febace473a56653930b4fc9c9711a71f38e70cb87e8ce96a759
    * - ``dardanelle_gbt_func_FF.lib``
-     - 170f92a15f95c41f074b86532d06f7ba22cb5eeb27ceb028947e309f8653bfa9
+     - a519ae0aba31a7de0d65a2963eafa03723570e08993042358931e9ed9a8c5766
    * - ``dardanelle_gbt_func_SS.lib``
-     - 1d9a7d92c7425690fb0d081dbc8ec434b0065a513ad441386276c34d23c1f5f2
+     - 759c686b3f6d976e5bb26f0747931285a03f07978c16352bf426471d19d43f82
    * - ``dardanelle_gbt_shift.sdc``
-     - 6348c78e33d42835ad98a37d2beb9373c1da3778deed4ce917fe97b94e77e663
+     - 5dbbc992f75506b76cc79f22f3aadc0b08c630688d43df72402f70e5cfef6dad
    * - ``dardanelle_gbt_shift_FF.lib``
-     - 8d365a74ce94e17bc3b8bc1f72d64bb5546e9e11943ff13c85dcf7375531fec9
+     - f076bb5db6253a526f43cead5aea735d80cfa81f3adb2a3d63a44e46a56ffa5f
    * - ``dardanelle_gbt_shift_SS.lib``
-     - 294955892b76698ca65abfa1a2519a06717b8132bbe4e09761c1b040baab38f1
+     - e35df0664b54181af59cd08bef167384b1919b6391161caeb7237e87c8997b26
+
+Targets and measured figures, speed grade 1200
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of commit 7e4fa08 on run ``speed1200_full3``, at SS (0.63 V, 100 C)
+with 5% OCV and extracted parasitics unless the row names another corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+   * - Core clock, setup
+     - 833.3 ps, 28 ps uncertainty
+     - +9.4 ps
+   * - Hold at SS, TT and FF
+     - 8 ps uncertainty, no miss
+     - +3.8 ps at FF, +7.4 ps at SS
+   * - Setup in shift
+     - 10 ns
+     - +378.9 ps
+   * - Port budgets (``rec_`` 542.3 ps, ``hin_`` and ``hout_`` 373.4 ps, ``ring_`` 4 ns)
+     - met against the mean register arrival
+     - met; port registers at most 32.3 ps from the mean (limit 41.7)
+   * - Clock slew
+     - 60 ps at TT
+     - 27.9 ps
+   * - Records per cycle
+     - one, no stall
+     - ``record_stalls`` 0 on the workload
+   * - Node-pair scan
+     - at most 1,600 cycles
+     - 1,543 cycles from the last record to the last beat
+   * - Back-to-back same-bin records
+     - bit-exact at one record per cycle
+     - 5,880 records bit-exact (``+test=same_bin``)
+   * - Accumulate and forwarding paths
+     - setup met with no exception
+     - worst +120.7 ps; no exception of either mode reaches them
+   * - Cells
+     - at most 100,000
+     - 54,670 synthesized, 57,000 placed
+   * - SLVT share
+     - at most 35%
+     - 21.2%
+   * - Outline, ports, pins and pin order
+     - those of 1.1 (``[frozen]``)
+     - the same; 54.4% at the floorplan, 56.1% routed
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+     - met
+   * - Static IR drop, TT
+     - 3% per rail, the 1.0 bump plan
+     - 1.80% (12.6 mV) on VSS, 1.39% on VDD
+   * - Power, workload, TT
+     -
+     - 82.62 mW
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - Coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100% and 99.7%; 100% and 95% at the release run
+   * - Spare cells
+     - about 1% of the cells
+     - 560 (504 gates, 56 scan flops), 0.98%, in 9 of 9 regions
 
 Release 1.1
 -----------
