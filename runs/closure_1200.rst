@@ -108,19 +108,17 @@ hold cell), the new ``hout_tready`` path into the parent store's ``bank_read`` f
 (+6.5 ps at the tree stage). The scan read issue, the gain pipeline and the lane sums
 all had over 100 ps at the tree stage (runs/rtl_1200.rst).
 
-Release run
------------
+Release runs
+------------
 
-``signoff run signoff/dardanelle_gbt_1200.toml --release`` on the database of
-``speed1200_full2``, from the files of commit 0112f01, compared the lock and the recorded
-figures and ended::
+``signoff run signoff/dardanelle_gbt_1200.toml --release`` compares the lock and the
+recorded figures. On ``speed1200_full2``, from the files of commit 0112f01, it ended
+``SIGNOFF PASS dardanelle_gbt_1200: 31 passed``. That database is replaced. On
+``speed1200_full3``, from the files of commit 7e4fa08, it ended::
 
     PASS  rebuilt      7 of 7 items passed, 1 s
-    PASS  frozen       4 of 4 items passed, 97 s
-    PASS  clocks       16 of 16 items passed, 597 s
-    PASS  ir           2 of 2 items passed, 647 s
-    PASS  drc          3 of 3 items passed, 945 s
-    PASS  mutants      2 of 2 items passed, 987 s
+    PASS  frozen       4 of 4 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 489 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels, faults
 
@@ -165,29 +163,55 @@ or narrow it.
 Own checks
 ----------
 
-``make speed-own-checks`` on the final database of ``speed1200_full2`` (from the files
-of commit 4350f81) passed every check::
+``make speed-own-checks`` on the final database of ``speed1200_full3`` (from the files
+of commit 7e4fa08) passed every check. On ``speed1200_full2`` it had passed with the same
+lines and 56,996 cells::
 
     trace: 9 chains hold 9210 of 9210 scan flops
     scan_shift: pass
     port_clocks: pass
     pass: utilization at the floorplan 54.4% (target 54% +- 2)
-    pass: SLVT 21.2% of 56996 cells (at most 35%)
+    pass: SLVT 21.2% of 57000 cells (at most 35%)
     pass: spare flops on the clk chains
     flow-check: PASS
     xcheck: pass
-    pass: 560 spares (504 gates, 56 flops) for 56996 cells, 0.98% (at least 0.8%)
+    pass: 560 spares (504 gates, 56 flops) for 57000 cells, 0.98% (at least 0.8%)
     pass: spares in 9 of 9 regions of the core
     FAIL: 0 spares (0 gates, 0 flops) for 55418 cells, 0.00% (at least 0.8%)
     speed-spares-bad: PASS, the count fails without spares
     speed-own-checks: pass
 
+Sign-off of all three releases
+------------------------------
+
+The checkout of run ``clean1200`` was then brought to commit 7e4fa08 and ``make signoff
+NUM_CORES=8 SIGNOFF_JOBS=8`` ran again in it (run ``clean1200b``). Its build folder held
+what the clean run had built from empty at 4350f81 and the speed grade's stages from the
+tree on, built there at 8f889e5. Every stage was up to date by content, so the run built
+the views of all three releases and made the three sign-off runs and their own checks:
+
+::
+
+    SIGNOFF PASS dardanelle_gbt: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: 1.0 views pass, sign-off run exit 0, own checks pass
+    SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna, levels, faults
+    skip-signoff: views pass, sign-off run exit 0, own checks pass
+    SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels, faults
+    speed-own-checks: pass
+    speed-signoff: views pass, sign-off run exit 0, own checks pass
+    signoff: 1.0 pass, 1.1 pass, speed grade 1200 pass
+    clean1200b: make signoff exit 0 after 2113 s
+
+``rebuilt`` and ``record`` passed for all three, so the views and figures of 1.0 and 1.1
+did not move and those of the speed grade were rebuilt. With the extra bench counted, the
+mutant check caught 30 of 30 and 20 of 20 in each.
+
 Not run
 -------
 
-``make signoff`` from a clean checkout, which rebuilds all three releases and compares
-1.0's and 1.1's views and records, was not run for this state. Release 1.0 was rebuilt
-through the tree stage from a clean build folder with the changed scripts (run
-``verify10``): its synthesis, floorplan, placement and tree databases are byte-identical
-to those of run canon1223, and ``make views`` on canon1223's final database with the
-changed view scripts gave byte-identical LEF, SDC and Liberty views.
+``make signoff`` of commit 7e4fa08 from an empty build folder in one go was not run. The
+evidence stands in two parts: run ``clean1200`` built 1.0 and 1.1 from empty and signed
+them off, and the speed grade's stages from the tree on were built twice, byte for byte
+alike, in that checkout and in the working build. Its floorplan and placement were
+byte-identical to the working build's in both. The speed grade's synthesis and
+placement scripts did not change after 4350f81.

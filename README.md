@@ -11,104 +11,95 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 
 <img src="runs/layout_units.png" width="640" alt="release database, cells coloured by unit, with the eight SRAM banks outlined">
 
-Both releases are signed off on databases that a clean checkout rebuilds with the
-same cells, placement, wiring and views. `make signoff NUM_CORES=8
-SIGNOFF_JOBS=8` on a clean checkout of commit
-c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (c9f4ce9), from an empty `build/`,
-built every stage of both releases, their views, both sign-off runs and the
-project's own checks in 4,542 s (76 minutes) and ended `SIGNOFF PASS
-dardanelle_gbt: 30 passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`,
-with every own check passing (run canonclean1223). `signoff run --release` from
-the same commit, with the lock and the recorded figures compared, ended `SIGNOFF
-PASS dardanelle_gbt: 30 passed` for 1.0 and `SIGNOFF PASS dardanelle_gbt_skip:
-31 passed` for 1.1. The repository carries no release tags, so each release is
-named by its commit. The release notes are in doc/release.rst.
+## Releases
 
-Release 1.0 was first signed off at commit 77f896e5b93d0609fe30803cc4ff66c435bb63d0
-(77f896e), `SIGNOFF PASS dardanelle_gbt: 28 passed` (runs/release.rst), with the
-RTL and the outline frozen at da430a9. Its database could not be rebuilt: OpenROAD's
-repairs numbered the cells that they add in an order that follows heap addresses,
-so each rebuild routed differently and its views failed `rebuilt`. The flow now
-makes those cells again in order of place (flow/canonical.tcl), and the 1.0
-database of the hand-off is the rebuild of run canon1223 with that flow; the RTL,
-constraints, floorplan and the rest of the flow are unchanged.
+| Release | What it is | Commit | Database and figures | Sign-off |
+| --- | --- | --- | --- | --- |
+| 1.0 | the block at 937.5 ps | c9f4ce9 | run canon1223 | `SIGNOFF PASS dardanelle_gbt: 30 passed`, `--release` at c9f4ce9 |
+| 1.1 | 1.0 with the skip masks, a functional ECO on the routed 1.0 layout | c9f4ce9 | run canonskip1223 | `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, `--release` at c9f4ce9 |
+| 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | 7e4fa08 | run speed1200_full3 | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at 7e4fa08 |
 
-Release 1.1 adds the skip masks `CHILD_SKIP` (0x05) and `SIBLING_SKIP` (0x06)
-and reads revision 2 in `ID[15:8]`. It is a functional ECO on the routed 1.0
-layout (runs/eco_skip.rst): 156 cells added in free sites, 34 register inputs
-rewired, no 1.0 cell moved, 7 resized by the timing ECO (run canonskip1223).
-
-| Figure, sign-off at SS unless named | 1.0, run canon1223 | 1.1, run canonskip1223 |
-| --- | --- | --- |
-| Setup, func | +3.2 ps | +3.0 ps |
-| Hold, worst of SS, TT and FF | +4.7 ps (SS, shift) | +3.9 ps (SS, shift) |
-| Cells, synthesized and placed | 53,786 and 55,262 | 54,234 and 55,418 |
-| Wire length | 350,064 um | 352,529 um |
-| Power, workload, TT | 72.07 mW | 72.10 mW |
-| Cells added, moved, removed, resized against 1.0 | | 156, 0, 0, 7 |
-
-Speed grade 1200 runs `clk` at 833.3 ps (1.2 G records a second) with release 1.1's
-function, ports, pins, pin order and outline, on base layers of its own built from its
-own RTL (speed1200/: the 1.1 RTL with three patches, its own constraints, flow settings,
-hooks and sign-off configuration signoff/dardanelle_gbt_1200.toml). We kept it in its own
-files, with settings in flow/flow.mk and two hooks in flow/cts_post.tcl that are empty for
-1.0 and 1.1, so that their stamps, databases and views stay as they were. It carries 560
-spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip. `signoff run
---record` on its database (run speed1200_full2, from the files of commit ae62312) ended `SIGNOFF PASS
-dardanelle_gbt_1200: 30 passed`. **It is not released yet:** no `--release` run was made,
-and `make signoff` from a clean checkout has not been run for the three releases together
+The repository carries no release tags, so each release is named by its commit.
+Every release is signed off on a database that a clean checkout rebuilds.
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a clean checkout of 4350f81, from an empty
+`build/`, signed off 1.0 and 1.1 (run clean1200) and showed that the speed grade's
+database of that time could not be rebuilt. With its tree hook fixed, the speed grade's
+stages were built twice at different paths with byte-identical databases, and `make
+signoff` of commit 7e4fa08 in that checkout ended `SIGNOFF PASS` for `dardanelle_gbt`,
+`dardanelle_gbt_skip` and `dardanelle_gbt_1200`, with every own check passing, in 2,113 s
+(run clean1200b). Its build folder held the stages already built there, all up to date
+by content. A single run of the final commit from an empty `build/` has not been made
 (runs/closure_1200.rst).
 
-| Figure, sign-off at SS unless named | 1.2, run speed1200_full2 |
-| --- | --- |
-| Setup, func | +7.1 ps |
-| Hold, worst of SS, TT and FF | +3.0 ps (FF) |
-| Port registers from the mean | 34.2 ps (limit 41.7) |
-| Cells, synthesized | 54,670 |
-| Wire length | 353,990 um |
-| Power, workload, TT | 82.62 mW |
-| Static IR drop, VDD and VSS | 1.40% and 1.80% |
-| Spare cells | 560 (504 gates, 56 scan flops), 0.98% |
+Release 1.0 was first signed off at commit 77f896e, `SIGNOFF PASS dardanelle_gbt:
+28 passed` (runs/release.rst). Its database could not be rebuilt: OpenROAD's repairs
+numbered the cells that they add in an order that follows heap addresses, so each
+rebuild routed differently and its views failed `rebuilt`. The flow now makes those
+cells again in order of place (flow/canonical.tcl), and the 1.0 database of the
+hand-off is the rebuild of run canon1223 with that flow. The RTL, constraints,
+floorplan and the rest of the flow are unchanged.
 
-The table below holds the figures of the first 1.0 release run (commit 77f896e); those of the present databases are in the table above.
+Release 1.1 adds the skip masks `CHILD_SKIP` (0x05) and `SIBLING_SKIP` (0x06) and
+reads revision 2 in `ID[15:8]`. It is a functional ECO on the routed 1.0 layout
+(runs/eco_skip.rst): 156 cells added in free sites, 34 register inputs rewired, no
+1.0 cell moved, 7 resized by the timing ECO.
+
+Speed grade 1200 runs `clk` at 833.3 ps (1.2 G records a second) with release 1.1's
+function, ports, pins, pin order and outline, on base layers built from its own RTL.
+We kept it in its own files (speed1200/: the 1.1 RTL with three patches, its own
+constraints, flow settings, hooks and sign-off configuration
+signoff/dardanelle_gbt_1200.toml), with settings in flow/flow.mk and hooks in
+flow/cts_post.tcl that are empty for 1.0 and 1.1. Their stamps, databases and views
+therefore stay as they were, which a rebuild shows byte for byte, while a patch on a
+shared file would have to be proved harmless for each older release. It carries 560
+spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip
+(runs/grid_1200.rst, runs/closure_1200.rst).
+
+<img src="runs/layout_speed1200.png" width="640" alt="speed grade database, cells coloured by unit, spare clusters ringed">
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at SS, 5% OCV, 28 ps | 937.5 ps | +3.0 ps, extracted; worst class the `rec_` input budget | release, sign-off |
-| Hold, SS, TT and FF, 8 ps | no miss | +5.1 ps at FF, +5.8 ps at SS | release, sign-off |
-| Ring clock and scan shift | 10 ns | setup +474.5 ps in shift at SS | release, sign-off |
-| Port registers near the mean clock arrival | 5% (46.9 ps) | 24.9 ps | release, sign-off and scripts/port_clocks.tcl |
-| Clock slew at TT | 60 ps | 33.6 ps | release, sign-off |
-| Buffer at every port | all | all 774 | release, sign-off |
-| Records per cycle | 1, no stall | `record_stalls` 0 | release, bench `workload` |
-| Node-pair scan | 2 x 6 x 128 = 1,536 cycles | 1,543 from the last record to the last beat | release, bench `workload` |
-| Back-to-back same-bin records | bit-exact at one per cycle | 5,880 records bit-exact against the model, no stall | release, bench `same_bin` |
-| Accumulate and forwarding without exceptions | setup met, no exception | +163.6 ps worst (lane 0), no exception of either mode reaches them | release, `make accumulate-paths` |
-| Cells | about 50,000 (at most 100,000) | 53,786 synthesized, 55,262 placed | release, sign-off |
-| SLVT share | at most 35% | 23.2% | release, `make flow-check` |
-| Outline | 1.4:1, 54% at the start, fixed at freeze | die 200.664 x 143.91 um, 54.0% at the floorplan, 55.2% routed | release |
-| Signals M1 to M7, power M8 and M9 | | no signal wire above M7 | release, sign-off routing |
-| Static IR drop | 3% per rail | 2.66% (18.6 mV) at 72.1 mW, bumps every 50 um | release, sign-off |
-| DRC, LVS, routing | clean | 0 judged markers, LVS traced clean, 0 router markers | release, sign-off |
-| Coverage | 90% lines and branches | 100% and 99.7% | release, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 100% and 95% | release, sign-off |
-| Scan | full scan | 8,815 flops on 9 chains, all shift; 7 reset synchronizer flops off the chains | release, `make scan-shift` |
-| Reset | no control output unknown | four-state check passes on the RTL and the final netlist | release, `scripts/xcheck.sh` |
+Figures are from sign-off at SS unless named, on each release's present database. The
+clean rebuild of run clean1200 gave 1.0 and 1.1 the same figures. Where the speed grade's
+target differs, it is given in its own column.
 
-The sign-off figures are in runs/signoff.csv. Closed: the first pass's four
-classes of miss, each at its cause (runs/closure.rst), the hand-off views with
-their own check, the integration notes and both additional asks. Nothing is
-left in signoff/pending. What stays open is listed in doc/release.rst: the SRAM
-figures rest on typical-only views, the ECO stage mends setup only by
-threshold-voltage swaps, and the ingress input paths remain the closest to
-their limit.
+| Target | 1.0 and 1.1 | 1.0, run canon1223 | 1.1, run canonskip1223 | Speed grade 1200 | 1.2, run speed1200_full3 |
+| --- | --- | --- | --- | --- | --- |
+| `clk` setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | +3.2 ps | +3.0 ps | 833.3 ps | +9.4 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.7 ps (SS, shift) | +3.9 ps (SS, shift) | no miss | +3.8 ps (FF) |
+| Shift mode setup at SS, 10 ns | met | +473.1 ps | +470.4 ps | met | +378.9 ps |
+| Port registers near the mean clock arrival | 5% (46.9 ps) | 24.9 ps | 23.1 ps | 5% (41.7 ps) | 32.3 ps |
+| Clock slew at TT | 60 ps | 33.1 ps | 36.7 ps | 60 ps | 27.9 ps |
+| Buffer at every port | all | all 774 | all 774 | all | all 774 |
+| Records per cycle | 1, no stall | `record_stalls` 0 | 0 | 1, no stall | 0 |
+| Node-pair scan, last record to last beat | 2 x 6 x 128 = 1,536 cycles | 1,543 | 1,543 | at most 1,600 | 1,543 |
+| Back-to-back same-bin records | bit-exact | 5,880 | 5,880 | bit-exact | 5,880 |
+| Accumulate and forwarding, `make accumulate-paths` | met, no exception | +157.9 ps | +157.9 ps | met, no exception | +120.7 ps |
+| Cells, synthesized and placed | about 50,000, at most 100,000 | 53,786 and 55,262 | 54,234 and 55,418 | at most 100,000 | 54,670 and 57,000 |
+| SLVT share, `make flow-check` | at most 35% | 23.2% | 23.1% | at most 35% | 21.2% |
+| Outline, utilization at floorplan and routed | die 200.664 x 143.91 um | 54.0% and 55.2% | 54.0% and 55.3% | the same die, frozen | 54.4% and 56.1% |
+| Signals M1 to M7, power M8 and M9 | | no signal above M7 | no signal above M7 | | no signal above M7 |
+| Static IR drop, worst rail | 3% | 2.66% (18.6 mV) | 2.66% (18.6 mV) | 3% | 1.80% (12.6 mV) |
+| Power, workload at TT | | 72.07 mW | 72.10 mW | | 82.62 mW |
+| DRC, LVS, router markers | clean | 0, clean, 0 | 0, clean, 0 | clean | 0, clean, 0 |
+| Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 90% | 100% and 99.7% |
+| Mutants, all and control | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) | the same | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) |
+| Scan, `make scan-shift` | full scan | 8,815 flops on 9 chains | 8,839 flops on 9 chains | full scan | 9,210 flops on 9 chains, spares included |
+| Reset, `scripts/xcheck.sh` | no control output unknown | pass | pass | the same | pass |
+| Spare cells, `make speed-spares` | | | | about 1% | 560 (504 gates, 56 scan flops), 0.98% |
+
+The sign-off figures are in runs/signoff.csv, and the SLVT share, scan, reset and spare
+rows come from the own checks of `make signoff`. Nothing is left in signoff/pending.
+What stays open is listed in doc/release.rst: the SRAM figures rest on typical-only
+views, the ECO stage mends setup only by threshold-voltage swaps, and the ingress input
+paths remain the closest to their limit. The first 1.0 release run's own figures are in
+runs/release.rst.
 
 Pictures of the first 1.0 release database (commit 77f896e): [units](runs/layout_units.png),
 [routing on M4 to M7](runs/layout_routing.png),
 [a lane channel](runs/layout_lane_channel.png) and
-[the parent channel](runs/layout_parent_channel.png).
+[the parent channel](runs/layout_parent_channel.png). The speed grade's picture, with
+its spare clusters ringed, is [runs/layout_speed1200.png](runs/layout_speed1200.png).
 
 ## Documents
 
