@@ -36,10 +36,12 @@ A clean checkout rebuilds both databases with the same cells, placement and
 wiring and the same views (runs/eco_skip.rst, Repeatability), so ``make signoff``
 on a clean checkout signs off both releases against the committed views: run
 canonclean1223, 4,542 s, ``SIGNOFF PASS dardanelle_gbt: 30 passed`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``, with the own checks passing for both.
-``make signoff`` now covers the speed grade too. On a clean checkout of 4350f81 it signed
-off 1.0 and 1.1 again from an empty build folder (run clean1200). In that checkout at
-7e4fa08 it ended ``SIGNOFF PASS`` for all three releases with every own check passing
-(run clean1200b, runs/closure_1200.rst).
+``make signoff`` now covers the speed grade too. On a fresh clone of 725201a with an
+empty build folder it ended ``SIGNOFF PASS`` for all three releases, with ``rebuilt``,
+``record`` and every own check passing, in 12,417 s (run clean1224,
+runs/closure_1200.rst). Before that, a clean checkout of 4350f81 signed off 1.0 and 1.1
+from an empty build folder (run clean1200), and the same checkout at 7e4fa08, its stages
+up to date, signed off all three (run clean1200b).
 
 Speed grade 1200 (release 1.2)
 ------------------------------

@@ -206,12 +206,35 @@ the views of all three releases and made the three sign-off runs and their own c
 did not move and those of the speed grade were rebuilt. With the extra bench counted, the
 mutant check caught 30 of 30 and 20 of 20 in each.
 
-Not run
--------
+Sign-off of all three releases from an empty build folder
+----------------------------------------------------------
 
-``make signoff`` of commit 7e4fa08 from an empty build folder in one go was not run. The
-evidence stands in two parts: run ``clean1200`` built 1.0 and 1.1 from empty and signed
-them off, and the speed grade's stages from the tree on were built twice, byte for byte
-alike, in that checkout and in the working build. Its floorplan and placement were
-byte-identical to the working build's in both. The speed grade's synthesis and
-placement scripts did not change after 4350f81.
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` then ran on a fresh clone of commit 725201a
+with an empty build folder and an empty HOME, on a machine whose cache held no earlier
+build (run ``clean1224``). It built every stage of all three releases, their views, the
+three sign-off runs and their own checks::
+
+    SIGNOFF PASS dardanelle_gbt: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: 1.0 views pass, sign-off run exit 0, own checks pass
+    SIGNOFF PASS dardanelle_gbt_skip: 31 passed; not applicable: antenna, levels, faults
+    skip-signoff: views pass, sign-off run exit 0, own checks pass
+    SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels, faults
+    speed-own-checks: pass
+    speed-signoff: views pass, sign-off run exit 0, own checks pass
+    signoff: 1.0 pass, 1.1 pass, speed grade 1200 pass
+    clean1224: make signoff exit 0 after 12417 s
+
+The one ``FAIL`` that it printed, make's echoed commands aside, is the spare count's
+bad-input case (``speed-spares-bad``), which must fail and did. ``rebuilt`` passed 7 of 7 for each
+release, so the views of all three equal the committed ones, and ``record`` passed 19 of
+19 for each. The speed grade's databases are byte for byte those of
+``speed1200_full3`` (SHA-1, first 12 digits)::
+
+    4_cts.odb        d4e2dd9ed29d
+    5_2_route.odb    c6f9f5ae4787
+    5_4_eco_8.odb    8a4de4d170ef
+    6_final.odb      8a1ba886fd04
+
+Its sign-off figures equal those of the release runs: setup +3.2, +3.0 and +9.4 ps;
+hold +4.7, +3.9 and +3.8 ps; port registers 24.9, 23.1 and 32.3 ps from the mean; IR
+2.66%, 2.66% and 1.80%, for 1.0, 1.1 and the speed grade.

@@ -49,3 +49,4 @@ clean1200,sign-off,3.2,0,4.7,0,0,8141.4,55.2,"make signoff NUM_CORES=8 SIGNOFF_J
 speed1200_full3,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"tree stage onwards with the leaf repeaters in canonical order (8f889e5); every stage byte-identical to a second build in the clean checkout; --record from the files of 0b70e1f: SIGNOFF PASS dardanelle_gbt_1200 30 passed; port registers 32.3 ps, 82.62 mW, IR 1.39/1.80%, wire 354,049 um"
 speed1200_full3,release,9.4,0,3.8,0,0,8384.1,56.1,"signoff run --release from the files of 7e4fa08, lock and record compared: SIGNOFF PASS dardanelle_gbt_1200 31 passed; make speed-own-checks pass (SLVT 21.2%, 560 spares, 9 chains)"
 clean1200b,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 in the clean1200 checkout brought to 7e4fa08, its stages up to date by content: SIGNOFF PASS dardanelle_gbt 30, dardanelle_gbt_skip 31, dardanelle_gbt_1200 31 passed, rebuilt and record pass for each, every own check passes; exit 0 after 2,113 s"
+clean1224,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a fresh clone of 725201a, empty build folder and HOME: SIGNOFF PASS dardanelle_gbt 30 (setup +3.2, hold +4.7 ps), dardanelle_gbt_skip 31 (+3.0, +3.9 ps) and dardanelle_gbt_1200 31 passed (figures in this row), rebuilt and record pass for each, every own check passes; speed grade databases byte-identical to speed1200_full3; exit 0 after 12,417 s"

@@ -21,15 +21,15 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 
 The repository carries no release tags, so each release is named by its commit.
 Every release is signed off on a database that a clean checkout rebuilds.
-`make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a clean checkout of 4350f81, from an empty
-`build/`, signed off 1.0 and 1.1 (run clean1200) and showed that the speed grade's
-database of that time could not be rebuilt. With its tree hook fixed, the speed grade's
-stages were built twice at different paths with byte-identical databases, and `make
-signoff` of commit 7e4fa08 in that checkout ended `SIGNOFF PASS` for `dardanelle_gbt`,
-`dardanelle_gbt_skip` and `dardanelle_gbt_1200`, with every own check passing, in 2,113 s
-(run clean1200b). Its build folder held the stages already built there, all up to date
-by content. A single run of the final commit from an empty `build/` has not been made
-(runs/closure_1200.rst).
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh clone of 725201a, with an empty
+`build/` and an empty HOME, ended `SIGNOFF PASS` for `dardanelle_gbt` (30 passed),
+`dardanelle_gbt_skip` (31 passed) and `dardanelle_gbt_1200` (31 passed), with
+`rebuilt`, `record` and every own check passing, exit 0 after 12,417 s (run clean1224).
+The speed grade's tree, route, ECO and final databases it built are byte for byte those
+of run speed1200_full3, and the views of all three releases equal the committed ones.
+Earlier, run clean1200 (4350f81, empty `build/`) signed off 1.0 and 1.1 and showed that
+the speed grade's database of that time could not be rebuilt; the fix is in
+runs/closure_1200.rst.
 
 Release 1.0 was first signed off at commit 77f896e, `SIGNOFF PASS dardanelle_gbt:
 28 passed` (runs/release.rst). Its database could not be rebuilt: OpenROAD's repairs
@@ -60,7 +60,7 @@ spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip
 ## Targets and results
 
 Figures are from sign-off at SS unless named, on each release's present database. The
-clean rebuild of run clean1200 gave 1.0 and 1.1 the same figures. Where the speed grade's
+clean rebuild of run clean1224 gave all three releases the same sign-off figures. Where the speed grade's
 target differs, it is given in its own column.
 
 | Target | 1.0 and 1.1 | 1.0, run canon1223 | 1.1, run canonskip1223 | Speed grade 1200 | 1.2, run speed1200_full3 |
