@@ -222,6 +222,14 @@ clocks included, and 4 fF on every output.
      - asynchronous
      - 937.5 ps from the pin to the first synchronizer stage
 
+Hold is judged on the block alone. Its worst hold slack at sign-off is +4.7 ps for 1.0
+(run canon1223), +3.9 ps for 1.1 (run canonskip1223) and +3.8 ps at FF for speed grade
+1200 (run speed1200_full3). The block has not been timed flat inside a chip, with the
+chip's tree at its clock pins and the chip's wiring beside its edges. Such timing can read
+hold inside a block a few ps worse than the block alone, which is the size of these
+margins. So the chip should time the block flat at FF, from its netlist and SPEF, once its
+own tree is built, and not from the Liberty views alone.
+
 Power
 -----
 
