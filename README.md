@@ -119,8 +119,9 @@ its spare clusters ringed, is [runs/layout_speed1200.png](runs/layout_speed1200.
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, `signoff help`), OpenROAD-flow-scripts with OpenROAD and Yosys
 (`$FLOW_HOME`, platform asap7), Verilator, Icarus Verilog, KLayout, and
-Python 3 with NumPy and pytest. `.ci/run` installs pytest and Icarus Verilog
-where they are missing.
+Python 3 with NumPy and pytest. `.ci/run` installs pytest, NumPy and Icarus Verilog
+where they are missing: the Python modules with pip, or from the distribution's
+packages where pip may not change a system Python.
 
 ## Building
 
