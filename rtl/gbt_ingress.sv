@@ -131,9 +131,10 @@ module gbt_ingress #(
     end
   end
 
-  // rec_tlast must mark exactly the last record of the count
+  // rec_tlast must mark exactly the last record of the count. Like the totals, the flag is
+  // kept through a core reset until the next node starts, for the ring station's copy.
   always_ff @(posedge clk) begin
-    if (reset | node_start) begin
+    if (node_start) begin
       record_error <= 1'b0;
     end else if (edge_valid & (edge_last != edge_final)) begin
       record_error <= 1'b1;

@@ -27,7 +27,7 @@ module gbt_ring #(
   output logic        build_side,
   output logic        root,
 
-  // results, held by the core while the acknowledge is high
+  // results, held by the core from its acknowledge until the next node starts
   input  logic        child_found,
   input  logic [2:0]  child_feature,
   input  logic [6:0]  child_bin,

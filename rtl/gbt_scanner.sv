@@ -405,8 +405,10 @@ module gbt_scanner #(
                         | (result_gain == sibling_gain) & (result_feature < sibling_feature)
                         | (result_gain == sibling_gain) & (result_feature == sibling_feature) & (result_bin < sibling_bin);
 
+  // The best splits are kept through a core reset and cleared only at the next scan, because
+  // the ring station can still copy them on an acknowledge that it synchronized before the reset.
   always_ff @(posedge scan_clk) begin
-    if (reset | scan_start) begin
+    if (scan_start) begin
       child_found <= 1'b0;
       child_feature <= 3'd0;
       child_bin <= 7'd0;
@@ -420,7 +422,7 @@ module gbt_scanner #(
   end
 
   always_ff @(posedge scan_clk) begin
-    if (reset | scan_start) begin
+    if (scan_start) begin
       sibling_found <= 1'b0;
       sibling_feature <= 3'd0;
       sibling_bin <= 7'd0;

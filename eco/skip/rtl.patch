@@ -80,7 +80,7 @@ diff -ru a/rtl/gbt_ring.sv b/rtl/gbt_ring.sv
 +  output logic [LANES-1:0] child_skip,
 +  output logic [LANES-1:0] sibling_skip,
  
-   // results, held by the core while the acknowledge is high
+   // results, held by the core from its acknowledge until the next node starts
    input  logic        child_found,
 @@ -52,6 +55,8 @@
    localparam logic [7:0] COUNT_ADDRESS = 8'h02;
