@@ -12,32 +12,41 @@ module reset_race_tb;
   localparam logic [7:0] ADDRESS_MIN_HESSIAN = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_RESULTS = 8'h10;
+  localparam int RESULTS = 8;
 
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_ACCEPTED = 2'd2;
 
-  localparam logic [31:0] STATUS_BUSY = 32'h01;
   localparam logic [31:0] STATUS_READY = 32'h02;
   localparam logic [31:0] STATUS_DONE = 32'h04;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h08;
+  localparam logic [31:0] STATUS_RECORD_ERROR = 32'h10;
+  localparam logic [31:0] STATUS_PARENT_ERROR = 32'h20;
+  localparam logic [31:0] STATUS_RESULTS = STATUS_DONE | STATUS_RECORD_ERROR | STATUS_PARENT_ERROR;
 
-  // the node: a normal node on build side 0, half of its records on each side
+  // the node: a normal node, half of its records on each side
+  // The records carry no rec_tlast and a short parent goes ahead of the real one, so that
+  // both error bits are set in the node's own results and a cleared copy shows in them too.
   localparam int RECORDS = 8;
   localparam int BEATS = 256;
+  localparam int SHORT_BEATS = 16;
   localparam logic [31:0] LAMBDA = 32'h3f80_0000;
   localparam logic [31:0] MIN_HESSIAN = 32'd1;
   localparam logic [31:0] START = 32'h1;
 
+  // sweep
   localparam int RESET_CYCLES = 4;
-  localparam real BEFORE_COPY_NS = 30.0;
-  localparam real AFTER_COPY_NS = 10.0;
+  localparam int CORE_RESET_CYCLES = 20;
+  localparam real RING_PERIOD = 10.0;
+  localparam real BEFORE_COPY_NS = 40.0;
+  localparam real AFTER_COPY_NS = 20.0;
   localparam int POLL_LIMIT = 2000;
 
-  // outcomes, in the order in which a later reset must find them
+  // outcomes at the first STATUS read with busy clear
   localparam int DONE_CLEAR = 0;
-  localparam int NEITHER_SPLIT = 1;
-  localparam int BOTH_SPLITS = 2;
+  localparam int OWN_RESULTS = 1;
+  localparam int FAULT = 2;
 
   // ports
   logic clk = 1'b0;
@@ -106,7 +115,7 @@ module reset_race_tb;
   endtask
 
   initial begin
-    #400000.0;
+    #600000.0;
     fail("watchdog: the sweep did not finish");
   end
 
@@ -119,7 +128,7 @@ module reset_race_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // ring_clk, 10 ns
+  // ring_clk
   // Every trial parks ring_clk low and restarts it a fixed time after a clk edge, so that
   // each trial sees the two clocks in exactly the same phase and only the reset moves.
   bit ring_hold = 1'b0;
@@ -129,9 +138,9 @@ module reset_race_tb;
   initial begin
     #3.3;
     forever begin
-      #5.0 ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0) ring_clk = 1'b1;
       ring_rise = $realtime;
-      #5.0 ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0) ring_clk = 1'b0;
       if (ring_hold) begin
         ring_parked = 1'b1;
         wait (!ring_hold);
@@ -207,31 +216,45 @@ module reset_race_tb;
 
   // DMA, cache and core reset, driven at the falling clk edge
   // Inputs change half a period from the rising edge and are sampled a quarter period
-  // later, which is what the next rising edge sees.
+  // later, which is what the next rising edge sees. Both streams are flushed when rst_n
+  // falls and offered again from their start only for the node run after the reset.
   bit core_level = 1'b0;
   bit streams_on = 1'b0;
   int trial_cycle = 0;
   int reset_cycle = -1;
+  real reset_at_ns = -1.0;
   int record_next = 0;
   int beat_next = 0;
   int hout_beats = 0;
   int hout_last_beat = -1;
+  real hout_last_ns = -1.0;
+  realtime trial_start = 0.0;
 
   initial begin
     forever begin
       @(negedge clk);
-      if (reset_cycle >= 0 && trial_cycle >= reset_cycle && trial_cycle < reset_cycle + RESET_CYCLES)
+      if (reset_cycle >= 0 && trial_cycle >= reset_cycle && trial_cycle < reset_cycle + CORE_RESET_CYCLES) begin
+        if (trial_cycle == reset_cycle) begin
+          reset_at_ns = $realtime - trial_start;
+          streams_on = 1'b0;
+        end
         rst_n = 1'b0;
-      else
+      end else begin
         rst_n = core_level;
+      end
       trial_cycle++;
 
       rec_tvalid = streams_on && record_next < RECORDS;
       rec_tdata = rec_tvalid ? record_word[record_next] : '0;
-      rec_tlast = rec_tvalid && record_next == RECORDS - 1;
-      hin_tvalid = streams_on && beat_next < BEATS;
-      hin_tdata = hin_tvalid ? parent_beat[beat_next] : '0;
-      hin_tlast = hin_tvalid && beat_next == BEATS - 1;
+      rec_tlast = 1'b0;
+      hin_tvalid = streams_on && beat_next < SHORT_BEATS + BEATS;
+      if (!hin_tvalid)
+        hin_tdata = '0;
+      else if (beat_next < SHORT_BEATS)
+        hin_tdata = {8{32'(beat_next)}};
+      else
+        hin_tdata = parent_beat[beat_next - SHORT_BEATS];
+      hin_tlast = hin_tvalid && (beat_next == SHORT_BEATS - 1 || beat_next == SHORT_BEATS + BEATS - 1);
 
       #(clk_period / 4.0);
       if (rec_tvalid && rec_tready)
@@ -239,12 +262,30 @@ module reset_race_tb;
       if (hin_tvalid && hin_tready)
         beat_next++;
       if (hout_tvalid) begin
-        if (hout_tlast)
+        if (hout_tlast) begin
           hout_last_beat = hout_beats;
+          hout_last_ns = $realtime + clk_period / 4.0 - trial_start;
+        end
         hout_beats++;
       end
     end
   end
+
+  task automatic offer_streams();
+    record_next = 0;
+    beat_next = 0;
+    hout_beats = 0;
+    hout_last_beat = -1;
+    hout_last_ns = -1.0;
+    streams_on = 1'b1;
+  endtask
+
+  task automatic check_streams(input string run);
+    if (record_next != RECORDS || beat_next != SHORT_BEATS + BEATS)
+      fail($sformatf("%s: %0d records and %0d parent beats taken", run, record_next, beat_next));
+    if (hout_beats != 2 * BEATS || hout_last_beat != 2 * BEATS - 1)
+      fail($sformatf("%s: %0d hout beats, hout_tlast on beat %0d", run, hout_beats, hout_last_beat));
+  endtask
 
   // ring access
   // One word per call, driven just after a falling ring_clk edge and answered one cycle
@@ -280,11 +321,9 @@ module reset_race_tb;
 
   // both resets
   // Both domains are reset and the clocks realigned: the trial starts at a rising clk edge
-  // and ring_clk restarts a quarter clk period later. The DMA and cache streams are offered
-  // from the releases on, and rst_n falls again at the falling clk edge reset_at cycles
-  // after the trial's start (never with reset_at < 0).
-  realtime trial_start = 0.0;
-
+  // and ring_clk restarts a quarter clk period later. The streams are offered from the
+  // releases on, and rst_n falls again at the falling clk edge reset_at cycles after the
+  // trial's start (never with reset_at < 0).
   task automatic reset_both(input int reset_at);
     logic [31:0] status;
     int polls;
@@ -300,10 +339,7 @@ module reset_race_tb;
     trial_start = $realtime;
     trial_cycle = 0;
     reset_cycle = reset_at;
-    record_next = 0;
-    beat_next = 0;
-    hout_beats = 0;
-    hout_last_beat = -1;
+    reset_at_ns = -1.0;
     #(clk_period / 4.0);
     ring_hold = 1'b0;
 
@@ -311,7 +347,7 @@ module reset_race_tb;
     repeat (3) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     core_level = 1'b1;
-    streams_on = 1'b1;
+    offer_streams();
     repeat (3) @(negedge ring_clk);
 
     polls = 0;
@@ -324,44 +360,82 @@ module reset_race_tb;
       fail($sformatf("STATUS %h after both resets, expected %h", status, STATUS_READY));
   endtask
 
-  // one trial
-  // The trial ends once busy is clear, ready is back and, with a core reset, core_reset is
-  // set. copy_at is the rising ring_clk edge at which done was set, from the trial's
-  // start, or -1 if no poll saw done.
-  task automatic run_trial(input int reset_at, output logic [31:0] status,
-                           output logic [31:0] results[8], output real copy_at);
+  // one node
+  // idle_status is the first STATUS read with busy clear and idle_read_ns the edge that
+  // sampled it. copy_ns is the rising ring_clk edge at which done was set, or -1 if no poll
+  // saw done. Both are from the trial's start. The results are read straight after.
+  logic [31:0] idle_status;
+  real idle_read_ns = -1.0;
+  real copy_ns = -1.0;
+  logic [31:0] results[RESULTS];
+
+  task automatic run_node(input bit side);
+    logic [31:0] status;
+    logic [31:0] value;
     realtime sampled_at;
     int polls;
-
-    reset_both(reset_at);
 
     ring_write(ADDRESS_COUNT, RECORDS);
     ring_write(ADDRESS_LAMBDA, LAMBDA);
     ring_write(ADDRESS_MIN_HESSIAN, MIN_HESSIAN);
-    ring_write(ADDRESS_CONTROL, START);
+    ring_write(ADDRESS_CONTROL, START | {30'd0, side, 1'b0});
 
     // poll STATUS every ring cycle; each read shows the registers before its own edge
-    copy_at = -1.0;
+    copy_ns = -1.0;
     polls = 0;
-    forever begin
+    do begin
       ring_access(KIND_READ, ADDRESS_STATUS, 32'd0, status, sampled_at);
-      if (status[2] && copy_at < 0.0)
-        copy_at = sampled_at - 10.0 - trial_start;
-      if (!status[0] && status[1] && (reset_at < 0 || status[3]))
-        break;
+      if (status[2] && copy_ns < 0.0)
+        copy_ns = sampled_at - RING_PERIOD - trial_start;
       if (++polls > POLL_LIMIT)
-        fail($sformatf("trial with reset at cycle %0d never settled (STATUS %h)", reset_at, status));
-    end
+        fail($sformatf("node never finished (STATUS %h)", status));
+    end while (status[0]);
+    idle_status = status;
+    idle_read_ns = sampled_at - trial_start;
 
-    for (int i = 0; i < 8; i++)
-      ring_read(ADDRESS_RESULTS + 8'(i), results[i]);
+    // Each word goes through a local, because Icarus 13 crashes on an array element
+    // passed as the output argument of an automatic task.
+    for (int i = 0; i < RESULTS; i++) begin
+      ring_read(ADDRESS_RESULTS + 8'(i), value);
+      results[i] = value;
+    end
   endtask
+
+  // node's own results, from a reference run on each build side
+  logic [31:0] reference_status[2];
+  logic [31:0] reference[2][RESULTS];
+  real reference_copy_ns = -1.0;
+
+  // how the status bits and result registers differ from the reference, or "" if they don't
+  function automatic string results_mismatch(input bit side);
+    string text;
+    int differing;
+    int first;
+
+    text = "";
+    if ((idle_status & STATUS_RESULTS) != (reference_status[side] & STATUS_RESULTS))
+      text = $sformatf("STATUS %h (own %h), ", idle_status, reference_status[side]);
+    differing = 0;
+    first = -1;
+    for (int i = 0; i < RESULTS; i++)
+      if (results[i] != reference[side][i]) begin
+        if (first < 0)
+          first = i;
+        differing++;
+      end
+    if (first >= 0)
+      text = {text, $sformatf("%0d of %0d result registers differ, first %h reads %h (own %h)", differing,
+                              RESULTS, ADDRESS_RESULTS + 8'(first), results[first], reference[side][first])};
+    else if (text != "")
+      text = {text, "result registers are own"};
+    return text;
+  endfunction
 
   function automatic string outcome_name(input int outcome);
     case (outcome)
       DONE_CLEAR: return "done clear";
-      NEITHER_SPLIT: return "neither split";
-      default: return "both splits";
+      OWN_RESULTS: return "own results";
+      default: return "fault";
     endcase
   endfunction
 
@@ -369,19 +443,18 @@ module reset_race_tb;
   initial begin
     logic [31:0] id;
     logic [31:0] status;
-    logic [31:0] reference[8];
-    logic [31:0] results[8];
-    real copy_at;
-    real reference_copy;
+    logic [31:0] value;
+    string fault_reason;
+    string first_fault;
     real offset_ns;
+    real sweep_from_ns;
     int copy_cycle;
     int first_cycle;
     int last_cycle;
     int outcome;
     int previous;
     int seen[3];
-    bit splits_kept;
-    bit splits_clear;
+    int polls;
 
     wait (clk_period > 0.0);
 
@@ -393,82 +466,136 @@ module reset_race_tb;
     lanes = int'(id[7:0]);
     build_node();
 
-    // reference run, no core reset
-    run_trial(-1, status, reference, reference_copy);
-    if (status != (STATUS_READY | STATUS_DONE))
-      fail($sformatf("reference: STATUS %h, expected %h", status, STATUS_READY | STATUS_DONE));
-    if (record_next != RECORDS || beat_next != BEATS)
-      fail($sformatf("reference: %0d records and %0d parent beats taken", record_next, beat_next));
-    if (hout_beats != 2 * BEATS || hout_last_beat != 2 * BEATS - 1)
-      fail($sformatf("reference: %0d hout beats, hout_tlast on beat %0d", hout_beats, hout_last_beat));
-    if (!reference[0][31] || !reference[2][31])
-      fail($sformatf("reference: CHILD_SPLIT %h and SIBLING_SPLIT %h, both must be found",
-                     reference[0], reference[2]));
-    for (int i = 0; i < 4; i++)
-      if (reference[4 + i] != expected_totals[i])
-        fail($sformatf("reference: total register %h reads %h, expected %h", ADDRESS_RESULTS + 8'(4 + i),
-                       reference[4 + i], expected_totals[i]));
-    if (reference_copy < 0.0)
-      fail("reference: done never seen while polling");
-    $display("reference: LANES %0d, results copied at %0.3f ns, CHILD_SPLIT %h SIBLING_SPLIT %h",
-             lanes, reference_copy, reference[0], reference[2]);
+    // reference runs, no core reset
+    // The node after each swept reset runs on build side 1, so its results differ from
+    // the copy in every register and a stale copy cannot pass for them.
+    for (int side = 0; side < 2; side++) begin
+      reset_both(-1);
+      run_node(side);
+      if (idle_status != (STATUS_READY | STATUS_RESULTS))
+        fail($sformatf("reference on side %0d: STATUS %h, expected %h", side, idle_status,
+                       STATUS_READY | STATUS_RESULTS));
+      check_streams($sformatf("reference on side %0d", side));
+      if (!results[0][31] || !results[2][31] || results[1] == 32'd0 || results[3] == 32'd0)
+        fail($sformatf("reference on side %0d: splits %h %h %h %h, both must be found with a nonzero gain",
+                       side, results[0], results[1], results[2], results[3]));
+      for (int i = 0; i < 4; i++)
+        if (results[4 + i] != expected_totals[(i + 2 * side) % 4] || results[4 + i] == 32'd0)
+          fail($sformatf("reference on side %0d: total register %h reads %h, expected %h (nonzero)", side,
+                         ADDRESS_RESULTS + 8'(4 + i), results[4 + i], expected_totals[(i + 2 * side) % 4]));
+      if (copy_ns < 0.0 || hout_last_ns < 0.0)
+        fail($sformatf("reference on side %0d: the copy or the last hout beat was not seen", side));
+      reference_status[side] = idle_status;
+      for (int i = 0; i < RESULTS; i++)
+        reference[side][i] = results[i];
+      if (side == 0)
+        reference_copy_ns = copy_ns;
+      $display("reference on side %0d: LANES %0d, last hout beat at %0.3f ns, results copied at %0.3f ns (%0d clk later), CHILD_SPLIT %h SIBLING_SPLIT %h",
+               side, lanes, hout_last_ns, copy_ns, int'((copy_ns - hout_last_ns) / clk_period), results[0], results[2]);
+    end
+    for (int i = 0; i < RESULTS; i++)
+      if (reference[0][i] == reference[1][i])
+        fail($sformatf("register %h reads %h on both build sides", ADDRESS_RESULTS + 8'(i), reference[0][i]));
 
     // sweep
-    copy_cycle = int'($floor(reference_copy / clk_period));
+    // Each trial pulls rst_n low one clk period later than the last, so the reset also
+    // steps against the ring_clk phase.
+    copy_cycle = int'($floor(reference_copy_ns / clk_period));
     first_cycle = copy_cycle - int'($ceil(BEFORE_COPY_NS / clk_period));
     last_cycle = copy_cycle + int'($ceil(AFTER_COPY_NS / clk_period));
     previous = DONE_CLEAR;
-    seen = '{0, 0, 0};
-    $display("reset cycle  from copy (ns)  outcome");
+    seen[DONE_CLEAR] = 0;
+    seen[OWN_RESULTS] = 0;
+    seen[FAULT] = 0;
+    first_fault = "";
+    $display("reset cycle  from copy (ns)  first idle STATUS  outcome");
 
     for (int cycle = first_cycle; cycle <= last_cycle; cycle++) begin
-      run_trial(cycle, status, results, copy_at);
-      offset_ns = (cycle + 0.5) * clk_period - reference_copy;
+      reset_both(cycle);
+      run_node(1'b0);
+      offset_ns = reset_at_ns - reference_copy_ns;
+      if (cycle == first_cycle)
+        sweep_from_ns = offset_ns;
+      if (reset_at_ns < 0.0 || reset_at_ns >= idle_read_ns)
+        fail($sformatf("reset at cycle %0d came after the first STATUS read with busy clear", cycle));
 
-      if ((status & ~STATUS_DONE) != (STATUS_READY | STATUS_CORE_RESET))
-        fail($sformatf("reset %0.3f ns from the copy: STATUS %h", offset_ns, status));
-
-      if (!status[2]) begin
-        for (int i = 0; i < 8; i++)
-          if (results[i] != 32'd0)
-            fail($sformatf("reset %0.3f ns from the copy: result register %h reads %h with done clear",
-                           offset_ns, ADDRESS_RESULTS + 8'(i), results[i]));
+      // judge the first read with busy clear
+      // With done clear the station still holds the zeros of the ring reset. With done set
+      // the copy must be the node's own even if core_reset already shows, because the core
+      // keeps its results through the reset.
+      if (!idle_status[2]) begin
         outcome = DONE_CLEAR;
+        fault_reason = "";
+        if ((idle_status & STATUS_RESULTS) != 32'd0)
+          fault_reason = $sformatf("STATUS %h with done clear", idle_status);
+        for (int i = 0; i < RESULTS; i++)
+          if (results[i] != 32'd0 && fault_reason == "")
+            fault_reason = $sformatf("register %h reads %h with done clear", ADDRESS_RESULTS + 8'(i), results[i]);
       end else begin
-        for (int i = 4; i < 8; i++)
-          if (results[i] != reference[i])
-            fail($sformatf("reset %0.3f ns from the copy: total register %h reads %h, expected %h",
-                           offset_ns, ADDRESS_RESULTS + 8'(i), results[i], reference[i]));
-        splits_kept = 1'b1;
-        splits_clear = 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          splits_kept &= results[i] == reference[i];
-          splits_clear &= results[i] == 32'd0;
-        end
-        if (splits_kept)
-          outcome = BOTH_SPLITS;
-        else if (splits_clear)
-          outcome = NEITHER_SPLIT;
-        else
-          fail($sformatf("reset %0.3f ns from the copy: splits %h %h %h %h are neither the node's nor clear",
-                         offset_ns, results[0], results[1], results[2], results[3]));
+        outcome = OWN_RESULTS;
+        fault_reason = results_mismatch(1'b0);
       end
+      if (fault_reason != "") begin
+        outcome = FAULT;
+        if (first_fault == "")
+          first_fault = $sformatf("reset %0.3f ns from the copy: %s", offset_ns, fault_reason);
+      end
+      $display("%11d  %14.3f  %17s  %s", cycle, offset_ns, $sformatf("%h", idle_status), outcome_name(outcome));
 
-      $display("%11d  %14.3f  %s", cycle, offset_ns, outcome_name(outcome));
-      if (outcome < previous)
-        fail($sformatf("%s after %s for an earlier reset", outcome_name(outcome), outcome_name(previous)));
+      // a node with done set must also have sent its whole hout stream
+      if (idle_status[2])
+        check_streams($sformatf("reset %0.3f ns from the copy, done set", offset_ns));
+
+      // a later reset cannot undo a copy that an earlier one let through
+      if (outcome == DONE_CLEAR && previous != DONE_CLEAR)
+        fail($sformatf("done clear at %0.3f ns from the copy, after a copy for an earlier reset", offset_ns));
       previous = outcome;
       seen[outcome]++;
+
+      // core_reset must show, with busy clear and the results kept
+      status = idle_status;
+      polls = 0;
+      while (!status[3] || !status[1]) begin
+        ring_read(ADDRESS_STATUS, status);
+        if (status[0])
+          fail($sformatf("reset %0.3f ns from the copy: STATUS %h, busy again after the node", offset_ns, status));
+        if (++polls > POLL_LIMIT)
+          fail($sformatf("reset %0.3f ns from the copy: core_reset and ready never set (STATUS %h)",
+                         offset_ns, status));
+      end
+      if (status != (STATUS_READY | STATUS_CORE_RESET | (idle_status & STATUS_RESULTS)))
+        fail($sformatf("reset %0.3f ns from the copy: STATUS %h after %h", offset_ns, status, idle_status));
+      for (int i = 0; i < RESULTS; i++) begin
+        ring_read(ADDRESS_RESULTS + 8'(i), value);
+        if (value != results[i])
+          fail($sformatf("reset %0.3f ns from the copy: register %h changed from %h to %h",
+                         offset_ns, ADDRESS_RESULTS + 8'(i), results[i], value));
+      end
+
+      // clear core_reset and run the node again, on build side 1
+      ring_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+      ring_read(ADDRESS_STATUS, status);
+      if (status != (STATUS_READY | (idle_status & STATUS_RESULTS)))
+        fail($sformatf("reset %0.3f ns from the copy: STATUS %h after core_reset was cleared", offset_ns, status));
+      offer_streams();
+      run_node(1'b1);
+      if (idle_status != (STATUS_READY | STATUS_RESULTS))
+        fail($sformatf("reset %0.3f ns from the copy: the next node ends with STATUS %h", offset_ns, idle_status));
+      check_streams($sformatf("next node after the reset at %0.3f ns", offset_ns));
+      fault_reason = results_mismatch(1'b1);
+      if (fault_reason != "")
+        fail($sformatf("next node after the reset at %0.3f ns: %s", offset_ns, fault_reason));
     end
 
-    $display("outcomes over %0d resets: %0d done clear, %0d neither split, %0d both splits",
-             last_cycle - first_cycle + 1, seen[DONE_CLEAR], seen[NEITHER_SPLIT], seen[BOTH_SPLITS]);
+    $display("outcomes over %0d resets from %0.3f to %0.3f ns of the copy: %0d done clear, %0d own results copied, %0d faults",
+             last_cycle - first_cycle + 1, sweep_from_ns, offset_ns, seen[DONE_CLEAR], seen[OWN_RESULTS], seen[FAULT]);
+    if (seen[FAULT] != 0)
+      fail($sformatf("%0d of %0d resets failed at the first STATUS read with busy clear, first %s", seen[FAULT],
+                     last_cycle - first_cycle + 1, first_fault));
     if (seen[DONE_CLEAR] == 0)
       fail("done clear never seen: no reset came before the acknowledge");
-    if (seen[NEITHER_SPLIT] == 0)
-      fail("neither split never seen: a reset while the acknowledge crosses must clear both splits");
-    if (seen[BOTH_SPLITS] == 0)
-      fail("both splits never seen: no reset came after the copy");
+    if (seen[OWN_RESULTS] == 0)
+      fail("own results never seen: no reset came after the copy");
 
     $display("BENCH PASS");
     $finish;
