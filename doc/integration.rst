@@ -457,13 +457,14 @@ synchronizers assert at once, ``rec_tready``, ``hin_tready`` and
 soon as ``ring_rst_n`` falls, without waiting for a clock edge. The DMA, the
 cache and the next ring station must accept that drop.
 
-After ``rst_n`` rises the core clears its lane banks for 128 cycles and then
-raises its ready level, which reaches ``STATUS.ready`` two or three ring
-cycles later. After ``ring_rst_n`` rises the station drops the words sampled
-at the first two ``ring_clk`` edges and answers or passes on the word of the
-third. What each reset does alone is specified in the Resets section of the
-interface document, and `Streams after a core reset`_ gives what the DMA and
-the cache must do.
+After ``rst_n`` rises the core clears its 128 lane bins and then raises its
+ready level, which reaches ``STATUS.ready`` two or three ring cycles later.
+``hin_tready`` first rises at the 135th ``clk`` edge after ``rst_n`` rises,
+133 cycles after the reset ends. After ``ring_rst_n`` rises the station drops
+the words sampled at the first two ``ring_clk`` edges and answers or passes on
+the word of the third. What each reset does alone is specified in the Resets
+section of the interface document, and `Streams after a core reset`_ gives
+what the DMA and the cache must do.
 
 Register ring and node sequence
 -------------------------------
@@ -588,10 +589,18 @@ records only after a new start, and exactly the new count of them, and a
 parent only from its first beat. The tree builder sees ``core_reset`` in
 ``STATUS`` and starts the node again.
 
+A core reset that comes just after a node's end can still let the station copy
+that node's results and set ``done``, because the core keeps its results,
+totals and error bits until the next node starts. Such a copy holds the
+node's own figures. A core reset also drops a ``hout`` beat that has not been
+taken, even after ``busy`` has cleared. The cache must drop a stream that
+ends without ``hout_tlast``, and that node must be run again. A node whose
+``done`` was set and whose stream ended with ``hout_tlast`` is complete.
+
 The cache must have dropped the rest of a parent cut off by a core reset
-before ``hin_tready`` rises again, which is 128 cycles after the reset ends
-(the lane clear). Beats offered after that are taken as a new parent from its
-first beat.
+before ``hin_tready`` rises again, at the 135th ``clk`` edge after ``rst_n``
+rises, 133 cycles after the reset ends (the lane clear). Beats offered after
+that are taken as a new parent from its first beat.
 
 Scan
 ----

@@ -300,23 +300,24 @@ Registers
      - R
      - Hessian total of the other records, uint32
 
-Unused bits read as zero. Every register resets to zero on a ring reset. A
-write to a read-only register (``ID`` and 0x10 to 0x17) is refused. A write to
-``STATUS`` is always accepted and echoed, and only its bit 3 clears anything.
-``CONTROL[0]`` reads as the station's own request. Bits of a split register
-other than those listed are zero, and a split register with ``found`` clear is
-zero throughout, as is its gain register.
+Unused bits read as zero. Every register resets to zero on a ring reset,
+except ``STATUS.busy`` and ``STATUS.ready``, whose synchronizers a ring reset
+leaves running. A write to a read-only register (``ID`` and 0x10 to 0x17) is
+refused. A write to ``STATUS`` is always accepted and echoed, and only its bit
+3 clears anything. ``CONTROL[0]`` reads as the station's own request. Bits of
+a split register other than those listed are zero, and a split register with
+``found`` clear is zero throughout, as is its gain register.
 
 A write to ``CONTROL`` with bit 0 set starts a node with the build side and
 root flag of that same write and the values held in ``COUNT``, ``LAMBDA`` and
 ``MIN_HESSIAN``. A write to ``CONTROL`` with bit 0 clear only stores bits 1
 and 2.
 
-A write to ``COUNT`` above 65,536 is refused. A write to ``LAMBDA`` is
-refused unless the value is +0 or a positive number from 2^-24 up to but not
-including 2^24 (biased exponent 103 to 150, sign 0). This range keeps every
-quotient of the gain normal or zero, and it is far wider than boosted-tree
-training uses.
+A write to ``COUNT`` is refused when its 32-bit data is above 65,536, unused
+bits included. A write to ``LAMBDA`` is refused unless the value is +0 or a
+positive number from 2^-24 up to but not including 2^24 (biased exponent 103
+to 150, sign 0). This range keeps every quotient of the gain normal or zero,
+and it is far wider than boosted-tree training uses.
 
 Status bits
 -----------
@@ -339,10 +340,13 @@ Status bits
    * - 2
      - ``done``
      - The split and total registers hold the results of the last node.
-       Cleared by an accepted start
+       Cleared by an accepted start. A copy that races a core reset also
+       holds the node's own results and error bits (see `Ordering rules`_)
    * - 3
      - ``core_reset``
-     - Sticky. Set when the synchronized ready level falls. Write 1 to clear
+     - Sticky. Set one ring cycle after ``ready`` first reads clear. Write 1
+       to clear. A write of 1 in the ring cycle in which it is set leaves it
+       set. A core reset that ends while the ring is in reset is not recorded
    * - 4
      - ``record_error``
      - The last node's ``rec_tlast`` was not on its last record (missing or
@@ -350,7 +354,7 @@ Status bits
    * - 5
      - ``parent_error``
      - A parent of the wrong length was dropped since the previous node's
-       results were taken
+       results were taken. A core reset clears a drop not yet reported
 
 Bits 2, 4 and 5 are loaded together with the results at the end of a node.
 A node with a count of zero has no last record and reports ``record_error``
@@ -373,7 +377,9 @@ a status read in any cycle after an accepted start shows ``busy``, and a
 second start is refused, even before the core has seen the first.
 
 At the end of a node, once the last candidate has left the gain pipeline, the
-core raises its acknowledge. When the station sees it, the station copies the
+core raises its acknowledge. The acknowledge does not wait for the last
+``hout`` beat to be taken, so ``busy`` can clear while that beat waits for
+``hout_tready``. When the station sees it, the station copies the
 results, totals and error bits into its registers, sets ``done`` and lowers
 its request. The core then lowers its acknowledge, and ``busy`` clears once
 the station sees that. The tree builder starts a node, polls ``STATUS`` until
@@ -381,10 +387,11 @@ the station sees that. The tree builder starts a node, polls ``STATUS`` until
 
 The station learns of a core reset only when the synchronized ready level
 falls, two or three ring cycles after the core's ready register clears. A
-start written in that window is accepted (kind 2) and then dropped: the
-request falls with ready, ``core_reset`` is set, ``done`` stays clear and the
-core never runs the node. The tree builder reads ``core_reset`` and starts the
-node again once ``ready`` is set.
+start written in that window is accepted (kind 2) and then dropped.
+``core_reset`` is set, and the request falls, one ring cycle after ``ready``
+first reads clear. ``done`` stays clear and the core never runs the node. The
+tree builder reads ``core_reset`` and starts the node again once ``ready`` is
+set.
 
 Record ingress
 --------------
@@ -414,12 +421,13 @@ beat 255. A ``hin_tlast`` on any other beat, or a beat 255 without
 ``hin_tlast``, drops the parent: its slot returns to empty and
 ``parent_error`` is set. After a beat 255 without ``hin_tlast`` the block
 accepts and discards beats up to and including the next ``hin_tlast``, so the
-following parent starts in step.
+following parent starts in step. A node whose parent was dropped waits until
+the cache sends that parent again.
 
-Slots are filled and scanned in first-in, first-out order, and the slot of
-a dropped parent is reused by the next parent. A normal node scans the oldest
-full slot, and its scan waits until that slot is full. The slot becomes empty when the scan has read its last bin. A root
-node uses no slot.
+Slots are filled and scanned in first-in, first-out order, and the slot of a
+dropped parent is reused by the next parent. A normal node scans the oldest
+full slot, and its scan waits until that slot is full. The slot becomes empty
+when the scan has read its last bin. A root node uses no slot.
 
 Scan reads and ``hin`` writes meet in one single-port bank when the scan
 reads one slot while a parent fills the other. The scan read always wins. The
@@ -464,11 +472,18 @@ Resets
 
 ``rst_n`` resets the core domain alone. The node in progress is abandoned,
 ``rec_tready`` and ``hin_tready`` fall, ``hout_tvalid`` falls, both parent
-slots empty, and the lanes are cleared in 128 cycles after the reset ends.
-The station sees the core's ready level fall, lowers its request, sets
-``core_reset`` and refuses starts until ready is back. The DMA and the cache
-must flush their streams: records and parent beats of the abandoned node are
-not taken for the next one.
+slots empty, and the lanes are cleared after the reset ends. ``hin_tready``
+first rises again at the 135th ``clk`` edge after ``rst_n`` rises, 133 cycles
+after the reset ends. The station sees the core's ready level fall, lowers
+its request, sets ``core_reset`` and refuses starts until ready is back. The
+DMA and the cache must flush their streams: records and parent beats of the
+abandoned node are not taken for the next one.
+
+The results, totals and error bits of the last node are kept through a core
+reset until the next node replaces them. A core reset also drops a ``hout``
+beat that has not been taken, even after ``busy`` has cleared. The cache must
+drop a stream that ends without ``hout_tlast``, and that node must be run
+again.
 
 ``ring_rst_n`` resets the ring domain alone. The station's registers and
 request clear, but the core finishes a node that it is running and drops its
@@ -506,11 +521,13 @@ Ordering rules
        the core never resumes it
    * - Node end and a core reset
      - Before the station sees the acknowledge, ``done`` stays clear and the
-       results keep their values. While the acknowledge crosses to
-       ``ring_clk``, ``done`` may be set with the node's totals and either
-       both splits or neither. The splits are cleared two ``clk`` edges after
-       ``rst_n`` falls, so a copy after that shows neither. ``core_reset`` is
-       set in every case, and the node must be run again
+       registers keep the previous node's results. While the acknowledge
+       crosses to ``ring_clk``, the station can still see it after ``rst_n``
+       has fallen. It then copies the node's own splits, gains, totals,
+       ``record_error`` and ``parent_error`` and sets ``done``, possibly
+       before ``core_reset`` is set. ``core_reset`` is set in every case. A
+       node whose ``done`` was set and whose ``hout`` stream ended with
+       ``hout_tlast`` is complete, and any other must be run again
    * - Records offered before a start
      - Held off by ``rec_tready`` until the start is taken
    * - ``hout`` stalled and ``hin`` full

@@ -123,9 +123,11 @@ matches.
 
 Five cycles after the last record the banks hold the built child and the scan
 may start. The first lane read is on the fifth edge after the last record is
-accepted (the sixth for a normal node whose parent is already full), and the
-last ``hout`` beat leaves about three cycles after 2 x ``LANES`` x 128. A normal node also waits until its parent slot is full. A node with
-a count of zero goes to the scan at once.
+accepted (the sixth for a normal node whose parent is already full). With
+``hout_tready`` high, a node pair whose parent is full takes 1,543 cycles from
+the last record to the last ``hout`` beat at six lanes, and a root 774. A
+normal node also waits until its parent slot is full. A node with a count of
+zero goes to the scan at once.
 
 Scan schedule
 -------------
@@ -147,9 +149,11 @@ raises its acknowledge.
 
 The parent store's two slots are described in the interface document. The
 scan's read of one parent bank always wins over a ``hin`` write to the same
-bank. The scan reads a bank once every eight cycles at most, so ``hin`` loses
-one cycle in eight while a parent fills the other slot of that bank, and the
-two-beat buffer absorbs it with ``hin_tready`` falling briefly.
+bank. The scan reads a bank once a bin, every eight cycles in group 0 and
+every 2 x (``LANES`` - 4) cycles in group 1. While a parent fills the other
+slot of that bank, ``hin`` therefore loses one cycle in eight in group 0 and,
+at six lanes, one in four in group 1. The two-beat buffer absorbs the loss
+with ``hin_tready`` falling briefly.
 
 Split evaluation
 ----------------
@@ -211,9 +215,12 @@ none, because the ASAP7 scan flip-flops have no asynchronous reset. The clock
 runs during reset.
 
 A core reset abandons the node in progress, drops ``rec_tready`` and
-``hin_tready``, empties both parent slots and clears the lanes. The station
-sees the core's ready level fall, lowers its request, sets its sticky
-``core_reset`` bit and refuses starts while the core is not ready.
+``hin_tready``, empties both parent slots and clears the lanes. It keeps the
+last node's best splits, totals and error bits until the next node replaces
+them, because the station can still copy them on an acknowledge that it
+synchronized before the reset. The station sees the core's ready level fall,
+lowers its request, sets its sticky ``core_reset`` bit and refuses starts
+while the core is not ready.
 
 A ring reset clears the station's registers but not the core. The station
 takes its busy state from its own request, the synchronized acknowledge and
@@ -225,8 +232,9 @@ has fallen by then.
 The domains meet in four levels, each through a two-flop synchronizer: the
 station's request, the core's acknowledge, the core's busy state and the
 core's ready state. The configuration is held in the ring domain while the
-request is high, and the results are held in the core domain while the
-acknowledge is high, so both are sampled as held data. Crossings carry a
+request is high, and the results are held in the core domain from the
+acknowledge until the next node starts, a core reset included, so both are
+sampled as held data. Crossings carry a
 ``set_max_delay -ignore_clock_latency`` of one core period and a
 ``set_false_path -hold``.
 
@@ -475,9 +483,9 @@ candidate per cycle stays, and the divider keeps its 15 cycles.
 
 The results leave the gain pipeline two cycles later. The ring read already
 waits for them, because the scanner raises ``scan_finished`` only once the
-final result is in and the last beat has left, and the core's acknowledge
-follows ``scan_finished``. The ``hout`` stream does not wait for the gain
-pipeline, which is why ``scan_cycles`` stays at 1,543.
+final result is in and the last beat has reached the ``hout`` register, and
+the core's acknowledge follows ``scan_finished``. The ``hout`` stream does not
+wait for the gain pipeline, which is why ``scan_cycles`` stays at 1,543.
 
 The record path and the accumulate stay as in release 1.1. The lane sums kept
 +125.6 ps at the trial's tree stage (runs/trial_1200.rst), and a lane

@@ -72,7 +72,7 @@ reason = "node configuration, held by the station while its request is high and 
 scheme = "qualified"
 from = ["scanner.*", "ingress.*", "sequencer.*"]
 to = ["ring.*"]
-reason = "results, totals and error bits, held by the core while its acknowledge is high and copied by the station when the synchronized acknowledge rises"
+reason = "results, totals and error bits, held by the core from its acknowledge until the next node starts, a core reset included, and copied by the station when the synchronized acknowledge rises"
 
 # scan
 [[inserted]]

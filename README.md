@@ -72,7 +72,7 @@ target differs, it is given in its own column.
 | Clock slew at TT | 60 ps | 33.1 ps | 36.7 ps | 60 ps | 27.9 ps |
 | Buffer at every port | all | all 774 | all 774 | all | all 774 |
 | Records per cycle | 1, no stall | `record_stalls` 0 | 0 | 1, no stall | 0 |
-| Node-pair scan, last record to last beat | 2 x 6 x 128 = 1,536 cycles | 1,543 | 1,543 | at most 1,600 | 1,543 |
+| Node-pair scan at one candidate a cycle | 2 x 6 x 128 = 1,536 cycles | met, 1,543 from last record to last beat | met, 1,543 | at most 1,600 from last record to last beat | 1,543 |
 | Back-to-back same-bin records | bit-exact | 5,880 | 5,880 | bit-exact | 5,880 |
 | Accumulate and forwarding, `make accumulate-paths` | met, no exception | +157.9 ps | +157.9 ps | met, no exception | +120.7 ps |
 | Cells, synthesized and placed | about 50,000, at most 100,000 | 53,786 and 55,262 | 54,234 and 55,418 | at most 100,000 | 54,670 and 57,000 |
@@ -87,6 +87,10 @@ target differs, it is given in its own column.
 | Scan, `make scan-shift` | full scan | 8,815 flops on 9 chains | 8,839 flops on 9 chains | full scan | 9,210 flops on 9 chains, spares included |
 | Reset, `scripts/xcheck.sh` | no control output unknown | pass | pass | the same | pass |
 | Spare cells, `make speed-spares` | | | | about 1% | 560 (504 gates, 56 scan flops), 0.98% |
+
+The scan figure is the bench's `bench_scan_cycles`, counted from the last record to the
+last `hout` beat with `hout_tready` high. It holds the 1,536 cycles of the scan, the
+settle before the scan's first bank read and the drain of the last beat.
 
 The sign-off figures are in runs/signoff.csv, and the SLVT share, scan, reset and spare
 rows come from the own checks of `make signoff`. Nothing is left in signoff/pending.
