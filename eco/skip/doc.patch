@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 15:29:39.114252725 +0000
-+++ b/doc/interface.rst	2026-12-22 20:37:34.103039760 +0000
+--- a/doc/interface.rst	2026-12-24 14:26:30.912015341 +0000
++++ b/doc/interface.rst	2026-12-24 14:26:33.098364675 +0000
 @@ -246,7 +246,7 @@
     * - 0x00
       - ``ID``
@@ -25,18 +25,25 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x08
       - ``STATUS``
       - R, W1C
-@@ -300,7 +308,8 @@
+@@ -300,18 +308,19 @@
       - R
       - Hessian total of the other records, uint32
  
--Unused bits read as zero. Every register resets to zero on a ring reset. A
+-Unused bits read as zero. Every register resets to zero on a ring reset,
+-except ``STATUS.busy`` and ``STATUS.ready``, whose synchronizers a ring reset
+-leaves running. A write to a read-only register (``ID`` and 0x10 to 0x17) is
+-refused. A write to ``STATUS`` is always accepted and echoed, and only its bit
+-3 clears anything. ``CONTROL[0]`` reads as the station's own request. Bits of
+-a split register other than those listed are zero, and a split register with
+-``found`` clear is zero throughout, as is its gain register.
 +Unused bits read as zero and are ignored on a write. Every register resets to
-+zero on a ring reset. A
- write to a read-only register (``ID`` and 0x10 to 0x17) is refused. A write to
- ``STATUS`` is always accepted and echoed, and only its bit 3 clears anything.
- ``CONTROL[0]`` reads as the station's own request. Bits of a split register
-@@ -308,9 +317,9 @@
- zero throughout, as is its gain register.
++zero on a ring reset, except ``STATUS.busy`` and ``STATUS.ready``, whose
++synchronizers a ring reset leaves running. A write to a read-only register
++(``ID`` and 0x10 to 0x17) is refused. A write to ``STATUS`` is always accepted
++and echoed, and only its bit 3 clears anything. ``CONTROL[0]`` reads as the
++station's own request. Bits of a split register other than those listed are
++zero, and a split register with ``found`` clear is zero throughout, as is its
++gain register.
  
  A write to ``CONTROL`` with bit 0 set starts a node with the build side and
 -root flag of that same write and the values held in ``COUNT``, ``LAMBDA`` and
@@ -46,9 +53,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +``MIN_HESSIAN``, ``CHILD_SKIP`` and ``SIBLING_SKIP``. A write to ``CONTROL``
 +with bit 0 clear only stores bits 1 and 2.
  
- A write to ``COUNT`` above 65,536 is refused. A write to ``LAMBDA`` is
- refused unless the value is +0 or a positive number from 2^-24 up to but not
-@@ -367,10 +376,11 @@
+ A write to ``COUNT`` is refused when its 32-bit data is above 65,536, unused
+ bits included. A write to ``LAMBDA`` is refused unless the value is +0 or a
+@@ -371,10 +380,11 @@
  which the station keeps stable while ``busy`` is set.
  
  A start or a configuration write (``CONTROL``, ``COUNT``, ``LAMBDA``,
@@ -63,8 +70,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +core has seen the first.
  
  At the end of a node, once the last candidate has left the gain pipeline, the
- core raises its acknowledge. When the station sees it, the station copies the
-@@ -446,18 +456,30 @@
+ core raises its acknowledge. The acknowledge does not wait for the last
+@@ -454,18 +464,30 @@
     gain = GL^2 / (HL + lambda) + GR^2 / (HR + lambda)
  
  in binary32. Each integer is converted to binary32, and every conversion,
@@ -106,8 +113,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Resets
  ------
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-22 15:29:39.114488021 +0000
-+++ b/doc/specification.rst	2026-12-22 20:37:34.103911080 +0000
+--- a/doc/specification.rst	2026-12-24 14:26:30.912162297 +0000
++++ b/doc/specification.rst	2026-12-24 14:26:30.916217370 +0000
 @@ -114,7 +114,8 @@
  seen the request low since its last reset. A start that arrives during the
  lane clear therefore waits rather than being lost, and a request left over
@@ -118,7 +125,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The node's records are accepted up to its count. The ingress sums the
  matching records into the child totals and the others into the sibling totals,
-@@ -165,13 +166,13 @@
+@@ -169,13 +170,13 @@
  the final addition.
  
  A candidate is excluded only when ``HL`` or ``HR`` is below the minimum child
@@ -139,7 +146,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Lambda is limited to +0 and to positive values from 2^-24 up to but not
  including 2^24, and the ring station refuses others. Every numerator is then
-@@ -187,6 +188,31 @@
+@@ -191,6 +192,31 @@
  operations are IEEE-754 with round to nearest even, and it is the arbiter for
  every special value.
  
@@ -171,7 +178,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Clocks, resets and modes
  ------------------------
  
-@@ -361,6 +387,12 @@
+@@ -521,6 +547,12 @@
  self-checking testbench (tb/dardanelle_gbt_tb.sv) is written from this
  document and the interface document. Its runs are listed with the review
  findings that they cover in the design review document, and the runs that
