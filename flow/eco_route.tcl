@@ -10,11 +10,7 @@
 # chooses access points anew in each run, and a net whose old wire still reached a pin
 # inside a routing window whose chosen access point lay outside it stopped the router
 # (DRT-1231, "Pin ... does not have access point", on a scan input in the 1.1 ECO on run
-# canon1223's database; runs/eco_skip.rst). A near net of more than 16 pins that the
-# ECO does not change keeps its wires and loses its guides like any far net: such a net
-# (a branch of the scan-enable or reset tree) spans much of the block, and routed afresh
-# it has to reach every far pin again, which stopped the router with DRT-1231 on a
-# scan-enable pin 80 um from the only new cell (runs/reset_race.rst). The
+# canon1223's database; runs/eco_skip.rst). The
 # tree's non-default rules (double spacing) are taken off the clock nets first: the
 # router reads the existing clock wires against them and rips up the pins' neighbours,
 # which then have no guide to be routed with. Sign-off's design rules do not include the
@@ -100,19 +96,12 @@ proc near {net} {
 set guided 0
 set afresh 0
 set rules 0
-set wide 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr rules
   }
-  set is_changed [dict exists $changed [$net getName]]
-  set is_near [expr {!$is_changed && [near $net]}]
-  if {$is_near && [llength [$net getITerms]] > 16} {
-    set is_near 0
-    incr wide
-  }
-  if {$is_changed || $is_near} {
+  if {[dict exists $changed [$net getName]] || [near $net]} {
     incr guided
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -124,8 +113,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 971 "[llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides\
-  ($afresh of them near nets whose wires were taken off), $wide near nets of more than 16 pins kept\
-  as they are, $rules non-default rules taken off."
+  ($afresh of them near nets whose wires were taken off), $rules non-default rules taken off."
 
 set report $::env(REPORTS_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}]_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
