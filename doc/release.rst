@@ -489,12 +489,19 @@ Nothing is left in signoff/pending. These limits stay:
 - The ingress input paths are the closest to their limit (+3.0 ps in 1.1, +3.2 ps
   in 1.0, at SS). Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
+- The releases above clear the best splits and ``record_error`` on a core reset. A
+  core reset in the two ring cycles after a node's acknowledge can then let the
+  station copy cleared splits and set ``done``, before ``core_reset`` shows. The RTL
+  after these releases keeps the results through a core reset until the next node
+  replaces them, and ``reset_race_tb`` fails on the released RTL (runs/reset_race.rst).
+  No layout of the mended RTL has been signed off. Until one is, a tree builder on
+  these releases should read ``STATUS`` again three ring cycles after ``busy``
+  clears and run the node again if ``core_reset`` is then set.
 - Mutant 103 (the core reset term of the scanner's clock-gate enable, 101 in the
-  speed grade) is not equivalent. Without that term a core reset leaves an idle
-  scanner's splits in place, and a copy that races the reset shows both splits where
-  the design shows neither. The extra bench ``reset_race_tb`` sweeps the reset across
-  the copy and catches it in every full sign-off run. Extra benches do not count at
-  ``--release``, where it stays a survivor within the bars.
+  speed grade) survives in the RTL after these releases. Without that term a core
+  reset while the scanner idles leaves some of its state in place until the next
+  scan starts. The mutants check neither proved it harmless nor found a run that
+  catches it once the splits are kept, and it is within the bars.
 - The coverage point at gbt_hist_port.sv line 82 cannot be reached and is not
   excluded, because its text repeats in that file.
 - ``scan_en`` is held constant in both modes, so no path from it is timed. It must

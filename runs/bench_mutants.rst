@@ -119,6 +119,10 @@ the reset of the sibling result. Extra benches count for coverage and mutants bu
 survivor, within the bars. The bench stops ``ring_clk`` while both resets are low between
 trials so that every trial starts from the same clock phase.
 
+Once the core kept its splits through a core reset, the bench was rewritten to judge
+the first ``STATUS`` read with ``busy`` clear, and the mutant survives again
+(runs/reset_race.rst).
+
 Coverage points not reached
 ---------------------------
 

@@ -50,3 +50,5 @@ speed1200_full3,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"tree stage onwards with the 
 speed1200_full3,release,9.4,0,3.8,0,0,8384.1,56.1,"signoff run --release from the files of 7e4fa08, lock and record compared: SIGNOFF PASS dardanelle_gbt_1200 31 passed; make speed-own-checks pass (SLVT 21.2%, 560 spares, 9 chains)"
 clean1200b,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 in the clean1200 checkout brought to 7e4fa08, its stages up to date by content: SIGNOFF PASS dardanelle_gbt 30, dardanelle_gbt_skip 31, dardanelle_gbt_1200 31 passed, rebuilt and record pass for each, every own check passes; exit 0 after 2,113 s"
 clean1224,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a fresh clone of 725201a, empty build folder and HOME: SIGNOFF PASS dardanelle_gbt 30 (setup +3.2, hold +4.7 ps), dardanelle_gbt_skip 31 (+3.0, +3.9 ps) and dardanelle_gbt_1200 31 passed (figures in this row), rebuilt and record pass for each, every own check passes; speed grade databases byte-identical to speed1200_full3; exit 0 after 12,417 s"
+mend1224,eco (stopped),15.4,,-2.2,0,,,,"1.0 from the RTL that keeps the results through a core reset (a46824e), make final NUM_CORES=8; route 0 markers; eco swaps leave shift hold -2.2 ps at FF (hist_port/parent_data[236] SI), one delay cell, whose incremental route stopped with DRT-1231 on a far scan-enable pin; runs/reset_race.rst"
+mend1200,eco (stopped),4.0,,-22.1,0,,,,"speed grade from the mended RTL, make speed-final NUM_CORES=8; route 0 markers; three delay cells for shift hold at FF, incremental route stopped with DRT-1231 on hist_port/hout_tdata[47] SE; runs/reset_race.rst"

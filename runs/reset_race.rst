@@ -1,0 +1,144 @@
+Core reset at a node's end
+==========================
+
+A core reset that fell in the two ring cycles after a node's acknowledge could
+hand the tree builder cleared splits as the node's results. The station copies
+the results when its synchronized acknowledge is high, but the core reset
+cleared the scanner's best splits and ``record_error`` within two ``clk`` edges,
+while the acknowledge already in the synchronizer was still to be seen. The
+first ``STATUS`` read with ``busy`` clear then showed ``done`` set and
+``core_reset`` clear, and ``CHILD_SPLIT`` and ``SIBLING_SPLIT`` read 0. A
+builder that follows the interface turns both children into leaves and never
+runs the node again. ``core_reset`` came one ring cycle later, because the
+synchronized ready level falls one cycle behind the acknowledge.
+
+Fix
+---
+
+The core now keeps the best splits and ``record_error`` through a core reset,
+as it already kept the totals and ``parent_error``. The splits are cleared at
+the next scan's start and ``record_error`` at the next node's start (commit
+a46824e, rtl/gbt_scanner.sv and rtl/gbt_ingress.sv). A copy that races the reset
+is then the node's own. The core takes no new start until it has seen the
+request low, so the station cannot take these results for a later node. The
+same two lines reach release 1.1 and the speed grade through their patched
+copies of rtl/, whose patches apply unchanged.
+
+Testbench
+---------
+
+tests/reset_race_tb.sv runs the node once on each build side without a reset
+to learn its own results, then sweeps ``rst_n`` (low for 20 ``clk`` cycles)
+one ``clk`` period at a time from 40 ns before to 20 ns after the ring edge
+that copied the results. The records carry no ``rec_tlast`` and a short parent
+goes ahead of the real one, so both error bits are set in the node's own
+results. At the first ``STATUS`` read with ``busy`` clear, ``done`` clear must
+come with zeros in every result register, and ``done`` set with the node's own
+splits, gains, totals and error bits. After each trial ``core_reset`` must
+show, and a node on the other build side must end with its own results.
+
+.. list-table:: First read with busy clear over the sweep (Verilator)
+   :header-rows: 1
+
+   * - RTL
+     - Resets
+     - Done clear
+     - Own results
+     - Faults
+     - Verdict
+   * - 1.0 and 1.1 before the fix
+     - 66
+     - 21
+     - 23
+     - 22
+     - BENCH FAIL, first at -20.391 ns: STATUS 0x24 (own 0x36), 4 of 8 registers differ
+   * - 1.0 and 1.1 after the fix
+     - 66
+     - 21
+     - 45
+     - 0
+     - BENCH PASS
+   * - Speed grade before the fix
+     - 75
+     - 25
+     - 26
+     - 24
+     - BENCH FAIL, first at -19.859 ns: STATUS 0x24 (own 0x36)
+   * - Speed grade after the fix
+     - 75
+     - 25
+     - 50
+     - 0
+     - BENCH PASS
+
+The bench was also seen to fail on scratch copies of the 1.0 RTL: the splits
+kept but ``record_error`` still cleared, ``record_error`` kept but the splits
+cleared, the sibling split alone cleared, ``parent_error`` cleared by the core
+reset, and sweep windows that miss the early or the late outcome. Icarus gives
+the same lines in 8 to 11 minutes a run.
+
+Not covered: every trial starts from one phase of ``clk`` against
+``ring_clk``, and only the reset moves against it. The bench keeps
+``hout_tready`` high, so it never makes a core reset drop a ``hout`` beat after
+``busy`` has cleared, and the skip masks stay at zero. The bench is not run in
+gate-level simulation.
+
+Mutants
+-------
+
+The scanner's clock-gate enable without its core reset term (mutant 103 in 1.0
+and 1.1, 101 in the speed grade) is a survivor again. The bench caught it only
+because a reset while the scanner idled used to clear the splits, which the
+core now keeps. ``make ci-function``, ``skip-ci-function`` and
+``speed-ci-function`` pass with it as the one control survivor, 95% of control
+mutants by the design's own bench.
+
+Layout
+------
+
+Each release needs its layout rebuilt from the mended RTL. Runs mend1224 (1.0)
+and mend1200 (speed grade), at 8 threads each, went through synthesis, tree,
+route and fill without trouble. The eco stage then added delay cells for hold
+in ``shift`` and stopped in their incremental route.
+
+.. list-table:: Eco stage of the rebuilt layouts (SS for setup, FF for hold)
+   :header-rows: 1
+
+   * - Run
+     - ``func`` setup after swaps
+     - ``func`` hold after swaps
+     - ``shift`` hold before delay cells
+     - Delay cells
+     - Route
+   * - mend1224 (1.0)
+     - +15.4 ps
+     - +5.4 ps
+     - -2.2 ps at ``hist_port/parent_data[236]`` SI, from the ``scan_in[2]`` buffer
+     - 1
+     - DRT-1231 on ``scanner/gain/right_divide/stage[2].carry_q[17]`` SE
+   * - mend1200 (speed grade)
+     - +4.0 ps
+     - +4.9 ps
+     - -22.1 ps at ``hist_port/hout_tdata[220]`` SI
+     - 3
+     - DRT-1231 on ``hist_port/hout_tdata[47]`` SE
+
+Both stops name a scan-enable pin 55 to 80 um from the nearest new cell:
+
+::
+
+   [ERROR DRT-1231] Pin scanner/gain/right_divide/stage\[2\].carry_q\[17\]$_DFF_P_/SE does not have access point
+
+The pin's net (51 pins, a branch of the scan-enable tree) is not one that the
+ECO changes. Two trials on the 1.0 eco database (5_4_eco_8.odb) narrowed the
+cause. With only the two changed nets given guides, and every other net kept
+as routed, the router stopped on the same pin, so rerouting the nets near the
+new cell is not what exposes it. With ``-no_pin_access`` the router refused the
+new cells' nets (DRT-0218, guide not connected). The router's pin access in the
+ECO session finds no access point for that pin, and a net that it rips up
+near a marker then cannot reach it. Neither trial is in the flow.
+
+Not done: no release has a routed database of the mended RTL, so there is no
+sign-off run, no hand-off view and no release 1.1 ECO of it. The committed
+views in handoff/ and the sign-off figures in runs/signoff.csv are still those
+of the databases built before the fix.

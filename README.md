@@ -19,6 +19,15 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 | 1.1 | 1.0 with the skip masks, a functional ECO on the routed 1.0 layout | c9f4ce9 | run canonskip1223 | `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, `--release` at c9f4ce9 |
 | 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | 7e4fa08 | run speed1200_full3 | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at 7e4fa08 |
 
+The RTL at this commit keeps a node's results, totals and error bits through a core
+reset (runs/reset_race.rst). The three releases above were built and signed off before
+that fix: in them a core reset in the two ring cycles after a node's acknowledge can
+hand the tree builder cleared splits as the node's results. Their layouts have not yet
+been rebuilt from the mended RTL. The rebuilds of 1.0 and the speed grade stop in the
+eco stage, where the incremental route of the hold delay cells ends with DRT-1231, so
+`make signoff` at this commit fails there. The views in handoff/ and the figures below
+are those of the releases in the table.
+
 The repository carries no release tags, so each release is named by its commit.
 Every release is signed off on a database that a clean checkout rebuilds.
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh clone of 725201a, with an empty
