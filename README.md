@@ -29,7 +29,7 @@ eco stage, where the incremental route of the hold delay cells ends with DRT-123
 are those of the releases in the table.
 
 The repository carries no release tags, so each release is named by its commit.
-Every release is signed off on a database that a clean checkout rebuilds.
+Every release is signed off on a database that a clean checkout of its commit rebuilds.
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh clone of 725201a, with an empty
 `build/` and an empty HOME, ended `SIGNOFF PASS` for `dardanelle_gbt` (30 passed),
 `dardanelle_gbt_skip` (31 passed) and `dardanelle_gbt_1200` (31 passed), with
