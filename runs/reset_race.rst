@@ -136,7 +136,36 @@ as routed, the router stopped on the same pin, so rerouting the nets near the
 new cell is not what exposes it. With ``-no_pin_access`` the router refused the
 new cells' nets (DRT-0218, guide not connected). The router's pin access in the
 ECO session finds no access point for that pin, and a net that it rips up
-near a marker then cannot reach it. Neither trial is in the flow.
+near a marker then cannot reach it.
+
+A third trial routed the whole 1.0 eco database afresh, every net from a new
+global route, with the delay cell in place. It ended with 0 markers after
+about 30 minutes at 8 threads, and the flow's own survey of that database,
+extracted, read:
+
+.. list-table:: 1.0 eco database routed afresh (flow survey, not sign-off)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - ``func``, SS
+     - +11.2 ps
+     - +5.6 ps
+   * - ``func``, FF
+     - +152.4 ps
+     - +2.7 ps
+   * - ``shift``, SS
+     - +467.4 ps
+     - +2.0 ps
+   * - ``shift``, FF
+     - +636.6 ps
+     - +2.7 ps
+
+None of the three trials is in the flow. A route of the timing ECO's delay
+cells from scratch looks like the way through for 1.0 and the speed grade, but
+its hold lies under the stage's 3 ps target at three of the four corners, and it
+has not been signed off.
 
 Not done: no release has a routed database of the mended RTL, so there is no
 sign-off run, no hand-off view and no release 1.1 ECO of it. The committed
