@@ -54,9 +54,7 @@ functional:
 	$(call flow_stage,functional,,$(FUNCTIONAL_INPUTS),$(ECO_RUN) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/eco/skip/functional.tcl ECO_START=$(SKIP_START) \
 	  RUN_LOG_NAME_STEM=5_3_functional \
-	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
-	    ECO_INPUT=5_3_functional.odb ECO_OUTPUT=5_route.odb ECO_ROUTE_CELLS=5_3_functional_cells.txt \
-	    RUN_LOG_NAME_STEM=5_3_functional_route \
+	  && $(call eco_route,5_3_functional.odb,5_route.odb,5_3_functional_route,ECO_ROUTE_CELLS=5_3_functional_cells.txt) \
 	  && cp $(dir $(SKIP_START))5_route.sdc $(FLOW_RESULTS)/5_route.sdc,5_route.odb)
 
 skip-final: skip-rtl

@@ -3,15 +3,23 @@
 # or those listed in the file ECO_ROUTE_CELLS, such as a functional ECO's. Without such
 # cells the database is copied unchanged to ECO_OUTPUT.
 #
-# The detailed router reroutes every net that has a guide. So only the changed nets and
-# the nets whose guides pass within 5 um of a new cell keep their guides; every other net
-# keeps its wires as they are, and the router reads them as obstacles. The nets that keep
-# guides lose their old wires too and are routed from their guides afresh: the router
-# chooses access points anew in each run, and a net whose old wire still reached a pin
-# inside a routing window whose chosen access point lay outside it stopped the router
-# (DRT-1231, "Pin ... does not have access point", on a scan input in the 1.1 ECO on run
-# canon1223's database; runs/eco_skip.rst). The
-# tree's non-default rules (double spacing) are taken off the clock nets first: the
+# ECO_ROUTE_SCOPE chooses how much wiring is routed again:
+# - near (the default): the detailed router reroutes every net that has a guide, so only
+#   the changed nets and the nets whose guides pass within 5 um of a new cell keep their
+#   guides; every other net keeps its wires as they are, and the router reads them as
+#   obstacles. The nets that keep guides lose their old wires too and are routed from
+#   their guides afresh: the router chooses access points anew in each run, and a net
+#   whose old wire still reached a pin inside a routing window whose chosen access point
+#   lay outside it stopped the router (DRT-1231, "Pin ... does not have access point", on
+#   a scan input in the 1.1 ECO on run canon1223's database; runs/eco_skip.rst).
+# - all: every signal net loses its wires and is routed afresh from the new global
+#   route's guides; placement, the grid and the new cells stay as they are. The eco stage
+#   (flow/flow.mk) runs this scope when the near scope stops with DRT-1231. On the
+#   rebuilt 1.0 and speed-grade layouts the near scope stopped so on scan-enable pins 55
+#   to 80 um from any new cell, with only the changed nets guided as well, and the whole
+#   reroute of the 1.0 database ended with 0 markers (runs/reset_race.rst).
+#
+# The tree's non-default rules (double spacing) are taken off the clock nets first: the
 # router reads the existing clock wires against them and rips up the pins' neighbours,
 # which then have no guide to be routed with. Sign-off's design rules do not include the
 # non-default spacing.
@@ -20,6 +28,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) ne "" ? $::env(ECO_ROUTE_SCOPE) : "near"}]
+if {$scope ni {near all}} {
+  error "ECO_ROUTE_SCOPE is $scope; it must be near or all."
+}
 
 set cells {}
 if {[info exists ::env(ECO_ROUTE_CELLS)] && $::env(ECO_ROUTE_CELLS) ne ""} {
@@ -101,7 +113,10 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
     incr rules
   }
-  if {[dict exists $changed [$net getName]] || [near $net]} {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$scope eq "all" || [dict exists $changed [$net getName]] || [near $net]} {
     incr guided
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -112,8 +127,8 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-utl::info FLW 971 "[llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides\
-  ($afresh of them near nets whose wires were taken off), $rules non-default rules taken off."
+utl::info FLW 971 "Scope $scope: [llength $cells] new cells, [dict size $changed] changed nets, $guided nets with guides\
+  ($afresh of them unchanged nets whose wires were taken off), $rules non-default rules taken off."
 
 set report $::env(REPORTS_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}]_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1

@@ -95,6 +95,16 @@ ECO_RUN = "DONT_USE_CELLS=$(FLOW_DONT_USE)" run
 eco_session = $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(if $(6),$(6),eco.tcl) \
   ECO_MODE=$(1) CORNERS=$(2) ECO_CORNER=$(2) ECO_STEP=$(3) \
   ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3)
+# $(call eco_route,input,output,log stem[,variables]): the route of new cells by
+# flow/eco_route.tcl, first with the near scope; where the router stops with DRT-1231 (a
+# pin without access point), again with every signal net routed afresh (scope all, log
+# stem_all). Any other failure stops the stage.
+eco_route = { $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl ECO_INPUT=$(1) \
+    ECO_OUTPUT=$(2) ECO_ROUTE_SCOPE=near RUN_LOG_NAME_STEM=$(3) $(4) \
+  || { grep -q 'DRT-1231' $(FLOW_LOGS)/$(3).log \
+    && echo "$(3): the near scope stopped with DRT-1231; routing every net afresh" \
+    && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl ECO_INPUT=$(1) \
+      ECO_OUTPUT=$(2) ECO_ROUTE_SCOPE=all RUN_LOG_NAME_STEM=$(3)_all $(4); }; }
 # ECO_AFTER names the stage that gives 5_route.odb: the route, or a functional ECO's.
 ECO_AFTER ?= route
 # ECO_FIRST_TCL names a variant's own first step, a session on the extracted route whose
@@ -115,8 +125,7 @@ eco: $(ECO_AFTER)
 	  && $(call eco_session,func,slow,cells,5_4_eco_5.odb,5_4_eco_6.odb,eco_cells.tcl) \
 	  && $(call eco_session,shift,fast,cells,5_4_eco_6.odb,5_4_eco_7.odb,eco_cells.tcl) \
 	  && $(call eco_session,shift,slow,cells,5_4_eco_7.odb,5_4_eco_8.odb,eco_cells.tcl) \
-	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl ECO_INPUT=5_4_eco_8.odb \
-	    ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=5_4_eco_route \
+	  && $(call eco_route,5_4_eco_8.odb,6_1_fill.odb,5_4_eco_route) \
 	  && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc,6_1_fill.odb)
 
 final: eco

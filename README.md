@@ -145,7 +145,7 @@ packages where pip may not change a system Python.
 | `make unit` | the FP32 arithmetic unit benches against NumPy |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make ci-function` | bench, coverage and mutants |
-| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells with an incremental route (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
+| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells, routed into the existing wiring or, where the router finds a pin without access point (DRT-1231), with every signal net routed afresh on the same placement (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
 | `make flow-ci` | the flow through placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | every stage of all three releases, their views, the whole sign-off of each (signoff/dardanelle_gbt.toml for 1.0, signoff/dardanelle_gbt_skip.toml for 1.1, signoff/dardanelle_gbt_1200.toml for the speed grade) and the project's own checks on each final database; fails when any of them fails |
