@@ -21,20 +21,6 @@ set limit 10
 # wire adds about 30 ps there.
 set cell_room 100
 
-# The next flavour towards the slow end (R) or the fast end (SL), or "".
-proc flavour {master direction} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
-    return ""
-  }
-  set order {SL L R}
-  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
-  if {$index < 0 || $index >= [llength $order]} {
-    return ""
-  }
-  set name $stem[lindex $order $index]
-  return [expr {[llength [get_lib_cells -quiet */$name]] ? $name : ""}]
-}
-
 # Cells on paths with less than the limit of one check, by name.
 proc tight {side} {
   set names {}

@@ -1,6 +1,7 @@
 # Extraction of the routed database for the ECO sessions, with the kit's rules and the
 # platform's via resistances, which the rules file leaves out. It runs in a session of
-# its own and writes only the SPEF: the extractor leaves its segments in the database.
+# its own and writes only the SPEF (ECO_SPEF, by default 5_4_eco.spef): the extractor leaves
+# its segments in the database.
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $rc] \n] {
@@ -11,4 +12,4 @@ foreach line [split [read $rc] \n] {
 close $rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne "" ? $::env(ECO_SPEF) : "5_4_eco.spef"}]

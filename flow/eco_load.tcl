@@ -29,8 +29,9 @@ set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set step $::env(ECO_STEP)
 
-# parasitics from flow/eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# parasitics from flow/eco_extract.tcl (ECO_SPEF, by default those of the route)
+read_spef [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne "" ?
+                                             $::env(ECO_SPEF) : "5_4_eco.spef"}]]
 
 # The mode's constraints against the built tree, as sign-off reads them. They come after
 # the parasitics, since the port budgets' reference register is chosen when they are read.
@@ -63,4 +64,18 @@ proc write_list {file names} {
   set channel [open $file w]
   puts $channel [join $names \n]
   close $channel
+}
+
+# The next flavour towards the slow end (R) or the fast end (SL), or "".
+proc flavour {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $stem[lindex $order $index]
+  return [expr {[llength [get_lib_cells -quiet */$name]] ? $name : ""}]
 }

@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_procs.tcl scan_stitch.tcl detail_place_post.tcl) $(PLACE_EXTRA)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl canonical.tcl) $(CTS_EXTRA)
 ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl canonical.tcl) $(ROUTE_EXTRA)
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl) $(ECO_EXTRA)
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_load.tcl eco.tcl eco_cells.tcl eco_route.tcl eco_slew.tcl) $(ECO_EXTRA)
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl $(FINAL_EXTRA)
 
 # $(call flow_stage,name,previous,files,do-targets,result): run the targets when the sum
@@ -88,13 +88,15 @@ route: cts
 # The ECO stage takes the routed and filled database to 6_1_fill.odb, which the finishing
 # stage reads in place of the flow's own fill step: threshold-voltage swaps (eco.tcl), then
 # delay cells for the hold that they leave (eco_cells.tcl, a session for each mode and
-# corner), then the route of those cells (eco_route.tcl). Without delay cells the last two
-# steps copy their input.
+# corner), then the route of those cells (eco_route.tcl), then, on a new extraction of
+# that route, faster flavours for the drivers of pins over their slew limit, with hold
+# through them checked at the fast corner (eco_slew.tcl). Without delay cells the route
+# step copies its input.
 ECO_RUN = "DONT_USE_CELLS=$(FLOW_DONT_USE)" run
-# $(call eco_session,mode,corner,step,input,output[,script])
+# $(call eco_session,mode,corner,step,input,output[,script[,variables]])
 eco_session = $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(if $(6),$(6),eco.tcl) \
   ECO_MODE=$(1) CORNERS=$(2) ECO_CORNER=$(2) ECO_STEP=$(3) \
-  ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3)
+  ECO_INPUT=$(4) ECO_OUTPUT=$(5) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) $(7)
 # $(call eco_route,input,output,log stem[,variables]): the route of new cells by
 # flow/eco_route.tcl, first with the near scope; where the router stops with DRT-1231 (a
 # pin without access point), again with every signal net routed afresh (scope all, log
@@ -125,7 +127,13 @@ eco: $(ECO_AFTER)
 	  && $(call eco_session,func,slow,cells,5_4_eco_5.odb,5_4_eco_6.odb,eco_cells.tcl) \
 	  && $(call eco_session,shift,fast,cells,5_4_eco_6.odb,5_4_eco_7.odb,eco_cells.tcl) \
 	  && $(call eco_session,shift,slow,cells,5_4_eco_7.odb,5_4_eco_8.odb,eco_cells.tcl) \
-	  && $(call eco_route,5_4_eco_8.odb,6_1_fill.odb,5_4_eco_route) \
+	  && $(call eco_route,5_4_eco_8.odb,5_4_eco_9.odb,5_4_eco_route) \
+	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl ECO_INPUT=5_4_eco_9.odb \
+	    ECO_SPEF=5_4_eco_routed.spef RUN_LOG_NAME_STEM=5_4_eco_extract_routed \
+	  && $(call eco_session,func,slow,mend,5_4_eco_9.odb,5_4_eco_10.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
+	  && $(call eco_session,shift,slow,mend,5_4_eco_10.odb,6_1_fill.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
+	  && $(call eco_session,func,fast,check,6_1_fill.odb,,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
+	  && $(call eco_session,shift,fast,check,6_1_fill.odb,,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc,6_1_fill.odb)
 
 final: eco
