@@ -51,3 +51,17 @@ synchronizer, it exited with 2::
 On the release database it lists the seven synchronizer stages and ends::
 
   scan_faults: fault sites 398432, on the flops off the chains and their own drivers 114 (0.0286%)
+
+Eco stage's slew step
+---------------------
+
+The ``check`` step of flow/eco_slew.tcl stops the eco stage when hold through a cell that
+the slew step swapped falls under its margin at FF. It ran on the 1.0 final database of the
+mended RTL before the step existed (run mend1224b), after a ``mend`` session with sign-off's
+SS parasitics had swapped ``hold5046`` to SLVT and ``hold4961`` to LVT, with sign-off's FF
+parasitics. With the margin at its 3 ps it passed (54.3 and 58.5 ps through the two cells);
+with ``ECO_SLEW_HOLD_MARGIN=55`` it exited with 2::
+
+  [INFO FLW-0984] hold through hold4961: 58.5 ps
+  [INFO FLW-0984] hold through hold5046: 54.3 ps
+  Error: eco_slew.tcl, 97 Hold through slew swaps under 55 ps in func at the fast corner: hold5046
