@@ -107,6 +107,13 @@ eco_route = { $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
     && echo "$(3): the near scope stopped with DRT-1231; routing every net afresh" \
     && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl ECO_INPUT=$(1) \
       ECO_OUTPUT=$(2) ECO_ROUTE_SCOPE=all RUN_LOG_NAME_STEM=$(3)_all $(4); }; }
+# ECO_ROUTED_TCL names a variant's script for the swaps again on the extraction of the
+# stage's own route (the speed grade's speed1200/eco_routed.tcl); 1.0 and 1.1 have none.
+# Its sessions log as 5_4_eco_routed_MODE_CORNER_STEP.
+ECO_ROUTED_TCL ?=
+ECO_ROUTED_LAST = $(if $(ECO_ROUTED_TCL),5_4_eco_9d.odb,5_4_eco_9.odb)
+eco_routed = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(ECO_ROUTED_TCL),ECO_SPEF=5_4_eco_routed.spef \
+  RUN_LOG_NAME_STEM=5_4_eco_routed_$(1)_$(2)_$(3))
 # ECO_AFTER names the stage that gives 5_route.odb: the route, or a functional ECO's.
 ECO_AFTER ?= route
 # ECO_FIRST_TCL names a variant's own first step, a session on the extracted route whose
@@ -130,7 +137,13 @@ eco: $(ECO_AFTER)
 	  && $(call eco_route,5_4_eco_8.odb,5_4_eco_9.odb,5_4_eco_route) \
 	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl ECO_INPUT=5_4_eco_9.odb \
 	    ECO_SPEF=5_4_eco_routed.spef RUN_LOG_NAME_STEM=5_4_eco_extract_routed \
-	  && $(call eco_session,func,slow,mend,5_4_eco_9.odb,5_4_eco_10.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
+	  $(if $(ECO_ROUTED_TCL),&& $(call eco_routed,func,fast,survey,5_4_eco_9.odb,) \
+	    && $(call eco_routed,func,slow,repair,5_4_eco_9.odb,5_4_eco_9a.odb) \
+	    && $(call eco_routed,func,fast,repair,5_4_eco_9a.odb,5_4_eco_9b.odb) \
+	    && $(call eco_routed,shift,fast,survey,5_4_eco_9b.odb,) \
+	    && $(call eco_routed,shift,slow,repair,5_4_eco_9b.odb,5_4_eco_9c.odb) \
+	    && $(call eco_routed,shift,fast,repair,5_4_eco_9c.odb,5_4_eco_9d.odb)) \
+	  && $(call eco_session,func,slow,mend,$(ECO_ROUTED_LAST),5_4_eco_10.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && $(call eco_session,shift,slow,mend,5_4_eco_10.odb,6_1_fill.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && $(call eco_session,func,fast,check,6_1_fill.odb,,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && $(call eco_session,shift,fast,check,6_1_fill.odb,,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \

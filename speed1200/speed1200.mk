@@ -38,12 +38,12 @@ SPEED_FLOW_VARS = FLOW_VARIANT=$(SPEED_VARIANT) FLOW_CONFIG=$(FLOW_ROOT)/speed12
   FLOORPLAN_EXTRA="$(SPEED_FLOORPLAN_HOOKS)" PLACE_EXTRA="$(SPEED_PLACE_HOOKS)" \
   CTS_EXTRA="$(SPEED_CTS_HOOKS)" ROUTE_EXTRA="$(SPEED_ROUTE_HOOKS)" \
   ECO_EXTRA="$(SPEED_ECO_HOOKS)" FINAL_EXTRA="$(SPEED_FINAL_HOOKS)" \
-  ECO_FIRST_TCL=../speed1200/eco_port_clocks.tcl
+  ECO_FIRST_TCL=../speed1200/eco_port_clocks.tcl ECO_ROUTED_TCL=../speed1200/eco_routed.tcl
 SPEED_FLOORPLAN_HOOKS = $(FLOW_ROOT)/speed1200/pdn.tcl
 SPEED_PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,global_place_post.tcl spares.tcl)
 SPEED_CTS_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,cts_edge.tcl cts_port_hold.tcl)
 SPEED_ROUTE_HOOKS =
-SPEED_ECO_HOOKS = $(FLOW_ROOT)/speed1200/eco_port_clocks.tcl
+SPEED_ECO_HOOKS = $(addprefix $(FLOW_ROOT)/speed1200/,eco_port_clocks.tcl eco_routed.tcl)
 SPEED_FINAL_HOOKS =
 STAGE ?= place
 .PHONY: speed
