@@ -3,19 +3,19 @@ dardanelle_gbt,bench_prefetch_hin_waits,86
 dardanelle_gbt,bench_record_stalls,0
 dardanelle_gbt,bench_same_bin_records,5880
 dardanelle_gbt,bench_scan_cycles,1543
-dardanelle_gbt,cell_area_um2,8141.44
+dardanelle_gbt,cell_area_um2,8149.55
 dardanelle_gbt,core_area_um2,28137.9
 dardanelle_gbt,die_area_um2,28877.6
 dardanelle_gbt,excepted_endpoints,1272
 dardanelle_gbt,exceptions,12
-dardanelle_gbt,hold_slack_ns,0.004739
+dardanelle_gbt,hold_slack_ns,0.002017
 dardanelle_gbt,max_delays_ns,0.9375
 dardanelle_gbt,period_ns,0.9375
-dardanelle_gbt,power_mw,72.0669
-dardanelle_gbt,setup_slack_ns,0.003171
-dardanelle_gbt,synth_cells,53786
+dardanelle_gbt,power_mw,72.1131
+dardanelle_gbt,setup_slack_ns,0.0112
+dardanelle_gbt,synth_cells,53854
 dardanelle_gbt,timed_endpoints,37958
-dardanelle_gbt,wire_length_um,350064
+dardanelle_gbt,wire_length_um,350221
 dardanelle_gbt_1200,bench_prefetch_hin_waits,85
 dardanelle_gbt_1200,bench_record_stalls,0
 dardanelle_gbt_1200,bench_same_bin_records,5880
