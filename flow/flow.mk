@@ -111,7 +111,7 @@ eco_route = { $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
 # stage's own route (the speed grade's speed1200/eco_routed.tcl); 1.0 and 1.1 have none.
 # Its sessions log as 5_4_eco_routed_MODE_CORNER_STEP.
 ECO_ROUTED_TCL ?=
-ECO_ROUTED_LAST = $(if $(ECO_ROUTED_TCL),5_4_eco_9d.odb,5_4_eco_9.odb)
+ECO_ROUTED_LAST = $(if $(ECO_ROUTED_TCL),5_4_eco_9f.odb,5_4_eco_9.odb)
 eco_routed = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(ECO_ROUTED_TCL),ECO_SPEF=5_4_eco_routed.spef \
   RUN_LOG_NAME_STEM=5_4_eco_routed_$(1)_$(2)_$(3))
 # ECO_AFTER names the stage that gives 5_route.odb: the route, or a functional ECO's.
@@ -142,7 +142,9 @@ eco: $(ECO_AFTER)
 	    && $(call eco_routed,func,fast,repair,5_4_eco_9a.odb,5_4_eco_9b.odb) \
 	    && $(call eco_routed,shift,fast,survey,5_4_eco_9b.odb,) \
 	    && $(call eco_routed,shift,slow,repair,5_4_eco_9b.odb,5_4_eco_9c.odb) \
-	    && $(call eco_routed,shift,fast,repair,5_4_eco_9c.odb,5_4_eco_9d.odb)) \
+	    && $(call eco_routed,shift,fast,repair,5_4_eco_9c.odb,5_4_eco_9d.odb) \
+	    && $(call eco_routed,func,fast,capture,5_4_eco_9d.odb,5_4_eco_9e.odb) \
+	    && $(call eco_routed,shift,fast,capture,5_4_eco_9e.odb,5_4_eco_9f.odb)) \
 	  && $(call eco_session,func,slow,mend,$(ECO_ROUTED_LAST),5_4_eco_10.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && $(call eco_session,shift,slow,mend,5_4_eco_10.odb,6_1_fill.odb,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
 	  && $(call eco_session,func,fast,check,6_1_fill.odb,,eco_slew.tcl,ECO_SPEF=5_4_eco_routed.spef) \
