@@ -11,8 +11,8 @@
 #
 # clock insertion (ps)
 # clock      mean SS   late SS   mean FF   early FF   early SS
-# clk          323.7     346.0     211.3      196.1      301.5
-# ring_clk     105.4     113.8      70.8       65.1       97.0
+# clk          337.0     362.7     221.8      205.3      311.3
+# ring_clk     104.5     113.1      70.4       64.8       96.0
 #
 # The budgets were closed with BUFx4_ASAP7_75t_L driving every input and
 # 4 fF on every output. The Liberty views hold the block's own timing, with
@@ -32,30 +32,30 @@ set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # sample ingress, clk
-set_input_delay -clock clk -max 956.0 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
-set_input_delay -clock clk -min 196.1 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
-set_output_delay -clock clk -max 264.0 [get_ports {rec_tready}]
-set_output_delay -clock clk -min -196.1 [get_ports {rec_tready}]
+set_input_delay -clock clk -max 972.7 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
+set_input_delay -clock clk -min 205.3 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
+set_output_delay -clock clk -max 247.3 [get_ports {rec_tready}]
+set_output_delay -clock clk -min -205.3 [get_ports {rec_tready}]
 
 # histogram ports, clk
-set_input_delay -clock clk -max 766.0 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
-set_input_delay -clock clk -min 196.1 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
-set_output_delay -clock clk -max 74.0 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
-set_output_delay -clock clk -min -196.1 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
+set_input_delay -clock clk -max 782.7 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
+set_input_delay -clock clk -min 205.3 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
+set_output_delay -clock clk -max 57.3 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
+set_output_delay -clock clk -min -205.3 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
 
 # register ring, ring_clk
-set_input_delay -clock ring_clk -max 4113.8 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -min 65.1 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -max 3886.2 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -65.1 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4113.1 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -min 64.8 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -max 3886.9 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -64.8 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # resets
 # A zero input delay only ties each reset pin to the clock of its synchronizer, so that the
 # first stages count as constrained; the bound below replaces the clock's.
-set_input_delay -clock clk -max 346.0 [get_ports {rst_n}]
-set_input_delay -clock clk -min 196.1 [get_ports {rst_n}]
-set_input_delay -clock ring_clk -max 113.8 [get_ports {ring_rst_n}]
-set_input_delay -clock ring_clk -min 65.1 [get_ports {ring_rst_n}]
+set_input_delay -clock clk -max 362.7 [get_ports {rst_n}]
+set_input_delay -clock clk -min 205.3 [get_ports {rst_n}]
+set_input_delay -clock ring_clk -max 113.1 [get_ports {ring_rst_n}]
+set_input_delay -clock ring_clk -min 64.8 [get_ports {ring_rst_n}]
 
 # rst_n and ring_rst_n are asynchronous at the pins and feed only their reset synchronizers,
 # so the wire to the first stage is bounded to one core period, clock latency aside.
