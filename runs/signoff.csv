@@ -37,16 +37,16 @@ dardanelle_gbt_skip,bench_prefetch_hin_waits,86
 dardanelle_gbt_skip,bench_record_stalls,0
 dardanelle_gbt_skip,bench_same_bin_records,5880
 dardanelle_gbt_skip,bench_scan_cycles,1543
-dardanelle_gbt_skip,cell_area_um2,8163.15
+dardanelle_gbt_skip,cell_area_um2,8171.32
 dardanelle_gbt_skip,core_area_um2,28137.9
 dardanelle_gbt_skip,die_area_um2,28877.6
 dardanelle_gbt_skip,excepted_endpoints,1320
 dardanelle_gbt_skip,exceptions,12
-dardanelle_gbt_skip,hold_slack_ns,0.003873
+dardanelle_gbt_skip,hold_slack_ns,0.001656
 dardanelle_gbt_skip,max_delays_ns,0.9375
 dardanelle_gbt_skip,period_ns,0.9375
-dardanelle_gbt_skip,power_mw,72.097
-dardanelle_gbt_skip,setup_slack_ns,0.003013
-dardanelle_gbt_skip,synth_cells,54234
+dardanelle_gbt_skip,power_mw,72.1416
+dardanelle_gbt_skip,setup_slack_ns,0.00966
+dardanelle_gbt_skip,synth_cells,53756
 dardanelle_gbt_skip,timed_endpoints,38054
-dardanelle_gbt_skip,wire_length_um,352529
+dardanelle_gbt_skip,wire_length_um,353038
