@@ -15,7 +15,7 @@
 # where its own inputs gain and the worst hold does not fall.
 if {$::env(ECO_STEP) ne "capture"} {
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco.tcl]
-  return
+  exit
 }
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco_load.tcl]
 set margin 3
