@@ -11,12 +11,12 @@ and M9, so the chip routes nothing across the block. The hand-off views are
 the GDS, the LEF, Liberty at SS and FF, the netlist with SPEF, and the SDC of
 each mode.
 
-The figures here come from the first 1.0 release run, variant ``base`` built by
+Most figures here come from the first 1.0 release run, variant ``base`` built by
 ``make signoff`` at commit 77f896e (RTL of da430a9), which ended SIGNOFF PASS
-(runs/release.rst). Every figure that depends on a run names it. The hand-off
-views of both releases now come from the repeatable rebuild (runs canon1223 and
-canonskip1223, doc/release.rst); pins, outline and floorplan are the same, and
-the 1.0 clock figures below differ from run canon1223 by at most 1 ps.
+(runs/release.rst). Every figure that depends on a run names it. The hand-off views
+of the releases now come from the databases built from the mended RTL (runs
+mend1224c and mendskip1224; the speed grade's are still those of run speed1200_full3, doc/release.rst); pins, outline and
+floorplan are the same, and the clock figures below are those of run mend1224c.
 
 Pins
 ----
@@ -222,9 +222,9 @@ clocks included, and 4 fF on every output.
      - asynchronous
      - 937.5 ps from the pin to the first synchronizer stage
 
-Hold is judged on the block alone. Its worst hold slack at sign-off is +4.7 ps for 1.0
-(run canon1223), +3.9 ps for 1.1 (run canonskip1223) and +3.8 ps at FF for speed grade
-1200 (run speed1200_full3). The block has not been timed flat inside a chip, with the
+Hold is judged on the block alone. Its worst hold slack at sign-off is +2.0 ps for 1.0
+(run mend1224c), +1.7 ps for 1.1 (run mendskip1224) and +3.8 ps at FF for speed grade
+1200 (run speed1200_full3, built before the RTL mend). The block has not been timed flat inside a chip, with the
 chip's tree at its clock pins and the chip's wiring beside its edges. Such timing can read
 hold inside a block a few ps worse than the block alone, which is the size of these
 margins. So the chip should time the block flat at FF, from its netlist and SPEF, once its
@@ -370,7 +370,7 @@ to the block. A chip tree that balances the pin with its own leaves instead
 puts the insertion into the output budgets and into the hold margin of the
 inputs.
 
-.. list-table:: Mean clock insertion, pin to registers (release sign-off)
+.. list-table:: Mean clock insertion, pin to registers (sign-off of run mend1224c, 1.0)
    :header-rows: 1
 
    * - Clock
@@ -378,37 +378,38 @@ inputs.
      - TT
      - FF
    * - ``clk``
-     - 352 ps
-     - 268 ps
-     - 221 ps
+     - 373 ps
+     - 285 ps
+     - 235 ps
    * - ``ring_clk``
-     - 125 ps
-     - 96 ps
+     - 124 ps
+     - 95 ps
      - 79 ps
 
-.. list-table:: Register arrivals, extracted (scripts/port_clocks.tcl at SS and scripts/timing_record.tcl at FF, release run)
+.. list-table:: Register arrivals at SS, extracted (scripts/port_clocks.tcl in the own checks of run mend1224c)
    :header-rows: 1
 
    * - Clock
      - Registers
-     - Earliest, latest at SS
-     - Skew at SS
-     - Skew at FF
+     - Earliest, latest
+     - Skew
+     - Port registers, farthest from the mean
    * - ``clk``
      - 8,462
-     - 320.7 ps, 378.6 ps
+     - 334.3 ps, 392.1 ps
      - 58 ps
-     - 49 ps
+     - 23.5 ps (limit 46.9 ps)
    * - ``ring_clk``
      - 360
-     - 118.9 ps, 132.0 ps
-     - 13 ps
-     - 13 ps
+     - 120.5 ps, 129.9 ps
+     - 9 ps
+     - 4.4 ps
 
-These figures are from the first 1.0 release run. On run canon1223, the 1.0
-database of the present hand-off, the mean insertion is the same to 1 ps and the
-earliest and latest register arrivals at SS lie within 1 ps of these
-(scripts/port_clocks.tcl inside ``make signoff``).
+These figures are from the 1.0 database of the present hand-off, run mend1224c, and are
+the same in 1.1 to about 1 ps (the views' headers). The first 1.0 release run read a mean
+``clk`` insertion of 352 ps at SS, 268 ps at TT and 221 ps at FF: the mended RTL's
+rebuild has a tree about 20 ps longer at SS. The skew at FF was not measured on this
+run; on the first release run it was 49 ps for ``clk`` and 13 ps for ``ring_clk``.
 
 The insertion is the same in both modes. The SRAM clock pins are clocked about
 one buffer delay ahead of the lane registers (24 ps at SS, 15 ps at FF), which

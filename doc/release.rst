@@ -16,44 +16,56 @@ which its release run was made.
    :header-rows: 1
 
    * - Release
-     - Commit of the release run
+     - Sign-off run and commit
      - Database
      - ``ID[15:8]``
    * - 1.0
-     - c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (run canon1223); first release run 77f896e5b93d0609fe30803cc4ff66c435bb63d0
+     - run mend1224c, ``--release`` at 58dc97f
      - variant ``base``, built from rtl/
      - 1
    * - 1.1
-     - c9f4ce96718ae0611656ff4c25d835ef8c6f10c0 (run canonskip1223)
+     - run mendskip1224, ``--release`` at 58dc97f
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
    * - 1.2, speed grade 1200
-     - 7e4fa08 (run speed1200_full3)
+     - run speed1200_full3, ``--release`` at 7e4fa08, RTL before the mend; the rebuild from the mended RTL (run mend1200d) is not yet signed off
      - variant ``speed1200``, base layers of its own from the 1.1 RTL with the speed grade's patches
      - 2
 
-A clean checkout rebuilds both databases with the same cells, placement and
-wiring and the same views (runs/eco_skip.rst, Repeatability), so ``make signoff``
-on a clean checkout signs off both releases against the committed views: run
-canonclean1223, 4,542 s, ``SIGNOFF PASS dardanelle_gbt: 30 passed`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``, with the own checks passing for both.
-``make signoff`` now covers the speed grade too. On a fresh clone of 725201a with an
-empty build folder it ended ``SIGNOFF PASS`` for all three releases, with ``rebuilt``,
-``record`` and every own check passing, in 12,417 s (run clean1224,
-runs/closure_1200.rst). Before that, a clean checkout of 4350f81 signed off 1.0 and 1.1
-from an empty build folder (run clean1200), and the same checkout at 7e4fa08, its stages
-up to date, signed off all three (run clean1200b).
+The 1.0 and 1.1 databases are built from the RTL that keeps a node's results, totals and error
+bits through a core reset until the next node replaces them (runs/reset_race.rst). They
+replace the databases signed off at commit c9f4ce9 (1.0 on run canon1223, 1.1 on run
+canonskip1223). The speed grade's database is still that of run speed1200_full3 (commit
+7e4fa08), built before the mend; on it, and on the replaced ones, a core reset in the
+two ring cycles after a node's acknowledge could let the station copy cleared splits
+and set ``done`` before ``core_reset`` showed. A tree builder that still runs one of
+those databases should read ``STATUS`` again three ring cycles after ``busy`` clears
+and run the node again if ``core_reset`` is then set.
+
+``signoff run --release`` from a clean worktree of commit 58dc97f, with the lock and the
+recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt: 30 passed; not
+applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31
+passed; not applicable: antenna, levels, faults``. ``make signoff`` has not been run from
+an empty build folder on the 1.0 and 1.1 databases. The earlier three were rebuilt and signed off from a clean clone of 725201a
+(run clean1224, 12,417 s, runs/closure_1200.rst); the stages repeat at 8 threads, and
+the 1.0 eco stage's whole reroute gave its trial's database byte for byte, but the
+mended releases have not been shown to rebuild from a clean checkout.
 
 Speed grade 1200 (release 1.2)
 ------------------------------
 
 Speed grade 1200 is release 1.1's block at 833.3 ps, on base layers of its own with the
 same ports, pins, pin order and outline (variant ``speed1200``, speed1200/ and
-signoff/dardanelle_gbt_1200.toml). Its database is that of run ``speed1200_full3``,
-whose every stage a second build at another path repeated byte for byte. ``signoff run
-signoff/dardanelle_gbt_1200.toml --release`` from commit 7e4fa08, with the lock and the
-recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not
-applicable: antenna, levels, faults``. The views below are in handoff/1.2. The closure,
-the runs that came before and the clean rebuild are in runs/closure_1200.rst.
+signoff/dardanelle_gbt_1200.toml). Its database is still that of run
+``speed1200_full3``, built before the RTL mend, whose every stage a second build at
+another path repeated byte for byte. ``signoff run signoff/dardanelle_gbt_1200.toml
+--release`` from commit 7e4fa08, with the lock and the recorded figures compared,
+ended ``SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels,
+faults``. The views below are in handoff/1.2. The closure, the runs that came before
+and the clean rebuild are in runs/closure_1200.rst. Its rebuild from the mended RTL
+(run mend1200d) routes the three delay cells by a whole reroute, runs the swaps again
+on that route's extraction, and moves flops whose hold stays under the margin at FF to
+RVT (speed1200/eco_routed.tcl); it has not been signed off.
 
 .. list-table::
    :header-rows: 1
@@ -161,54 +173,43 @@ in free sites and moves no 1.0 cell. The release has its own sign-off
 configuration (signoff/dardanelle_gbt_skip.toml), with the same locked limits
 and a ``[frozen]`` table whose start is the 1.0 database.
 
-Release 1.1 is the database of run ``canonskip1223``: ``make signoff`` on a clean
-clone built 1.0 (run ``canon1223``) and made the ECO on its final database: 156
-cells added, 34 register inputs rewired, no 1.0 cell moved or removed, and 7 cells
-resized by threshold swaps in the timing ECO stage, which found six ``rec_`` input
-paths and one scan input under its margins after the route. ``signoff run
-signoff/dardanelle_gbt_skip.toml --release`` from commit c9f4ce9, with the lock
-and the recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt_skip: 31
-passed; not applicable: antenna, levels, faults``. ``frozen`` passed against
-canon1223's final database with cells_moved 0 and 6,979 nets rerouted.
-runs/eco_skip.rst has the netlist change, the route, the runtime and the slack of
-both releases.
-
-The first 1.1 release run, from commit 1787ec9 on run ``skip1223`` (made on a 1.0
-rebuild that the flow of that time could not repeat), also ended ``SIGNOFF PASS
-dardanelle_gbt_skip: 31 passed``. Its views are replaced by those of
-canonskip1223.
+Release 1.1 is the database of run ``mendskip1224``: the ECO on the final database of
+1.0 (run ``mend1224c``) added 156 cells and rewired 34 register inputs, with no 1.0 cell
+moved or removed. Its route into the existing wiring stopped with DRT-1231 on a scan
+input, so every signal net was routed again on the same placement; the timing ECO stage
+then added two delay cells for hold, routed into that wiring, and left no pin over its slew limit. ``signoff run signoff/dardanelle_gbt_skip.toml --record`` on it, from the files of commit 7868bcc, ended ``SIGNOFF PASS dardanelle_gbt_skip: 30 passed; not applicable: antenna, levels, faults, record``; ``frozen`` passed against the 1.0 database of run mend1224c with 157 cells added, none moved or removed, 1 resized and 22,873 nets rerouted. ``--release`` from a clean worktree of 58dc97f ended ``SIGNOFF PASS dardanelle_gbt_skip: 31 passed``. runs/eco_skip.rst has the netlist change and the first
+route of the ECO, on the earlier 1.0 database.
 
 Targets and measured figures, 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release runs of commit c9f4ce9 at SS (0.63 V, 100 C) with 5% OCV and
-extracted parasitics unless the row names another corner: 1.0 on run canon1223, 1.1
-on run canonskip1223. The first 1.0 release run's own figures are in the next
-section.
+From the sign-off runs of the mended releases at SS (0.63 V, 100 C) with 5% OCV and
+extracted parasitics unless the row names another corner: 1.0 on run mend1224c, 1.1
+on run mendskip1224. The first 1.0 release run's own figures are in the next section.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - 1.0, run canon1223
-     - 1.1, run canonskip1223
+     - 1.0, run mend1224c
+     - 1.1, run mendskip1224
    * - Core clock, setup
      - 937.5 ps, 28 ps uncertainty
-     - +3.2 ps
-     - +3.0 ps
+     - +11.2 ps
+     - +9.7 ps
    * - Hold at SS, TT and FF
      - 8 ps uncertainty, no miss
-     - +4.7 ps (SS, shift), +5.0 ps at FF
-     - +3.9 ps (SS, shift), +4.8 ps at FF
+     - +2.0 ps (SS, shift), +2.7 ps at FF
+     - +1.7 ps (SS, shift), +3.7 ps at FF
    * - Setup in shift
      - 10 ns
-     - +473.1 ps
-     - +470.4 ps
+     - +467.4 ps
+     - +467.4 ps
    * - Port registers near the mean clock arrival
      - 5% (46.9 ps)
-     - 24.9 ps
-     - 23.1 ps
+     - 23.5 ps
+     - 23.4 ps
    * - Records per cycle
      - one, no stall
      - ``record_stalls`` 0
@@ -220,31 +221,31 @@ section.
    * - Layout kept
      - no 1.0 cell moved
      - (start database)
-     - cells_moved 0, removed 0, resized 7; 156 added
+     - cells_moved 0, removed 0, resized 1; 157 added; 22,873 nets rerouted
    * - Cells
      - about 50,000
-     - 53,786 synthesized, 55,262 placed
-     - 54,234 synthesized, 55,418 placed
+     - 53,854 synthesized, 55,388 placed
+     - 53,756 synthesized, 55,545 placed
    * - SLVT share
      - at most 35%
-     - 23.2%
-     - 23.1%
+     - 23.5%
+     - 23.4%
    * - Utilization, routed
      -
-     - 55.23%
-     - 55.31%
+     - 55.26%
+     - 55.34%
    * - Wire length
      -
-     - 350,064 um
-     - 352,529 um
+     - 350,221 um
+     - 353,038 um
    * - Power, workload, TT
      -
-     - 72.07 mW
-     - 72.10 mW
+     - 72.11 mW
+     - 72.14 mW
    * - Clock slew
      - 60 ps at TT
-     - 33.1 ps
-     - 36.7 ps
+     - 32.0 ps
+     - 34.1 ps
    * - Static IR drop, TT
      - 3% per rail
      - 2.66%
@@ -261,7 +262,7 @@ section.
 Release 1.0
 -----------
 
-Release 1.0 is the database that ``make signoff`` built on a clean checkout of
+Release 1.0 was first the database that ``make signoff`` built on a clean checkout of
 commit 77f896e, from an empty build folder, in 56 minutes on 8 threads on the
 machine of that run. The sign-off run ended ``SIGNOFF PASS dardanelle_gbt: 28
 passed`` and every own check passed, and ``signoff run --release`` on the same
@@ -276,12 +277,13 @@ routed differently, and so did later rebuilds on one machine: OpenROAD's repairs
 numbered the cells that they add in an order that follows heap addresses. Since
 commit 0f2cae3 the flow makes those cells again in order of place
 (flow/canonical.tcl), and two clean builds at different paths give databases
-with the same wiring and views (runs/eco_skip.rst, Repeatability). The
-1.0 database of the hand-off is the rebuild with that flow, run canon1223, whose
-figures are in the 1.1 table above; its RTL, constraints, floorplan and flow
-settings are those of 77f896e. ``signoff run signoff/dardanelle_gbt.toml
---release`` from commit c9f4ce9 on it ended ``SIGNOFF PASS dardanelle_gbt: 30
-passed; not applicable: frozen, antenna, levels, faults``.
+with the same wiring and views (runs/eco_skip.rst, Repeatability). Run canon1223 was
+the 1.0 database of the hand-off until the RTL mend above; the 1.0 database now is that
+of run mend1224c, whose figures are in the 1.1 table above. ``signoff run
+signoff/dardanelle_gbt.toml --record`` on it, from the files of commit 60ee0a5, ended
+``SIGNOFF PASS dardanelle_gbt: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``. ``--release`` from a clean worktree of 58dc97f ended ``SIGNOFF PASS
+dardanelle_gbt: 30 passed``.
 
 Targets and measured figures, 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,25 +363,21 @@ check compares every committed view with the one just built (Liberty within 1% o
 0.5 ps). ``make views-check`` compares the Liberty views with the block's own
 timing on the same extracted database: 180 arcs of ``rec_``, ``hin_``, ``hout_``,
 ``ring_`` and scan ports and both clocks, 35 in ``func`` and 55 in ``shift`` at
-each of SS and FF. On the committed views of both releases all 180 lie within 2 ps
-of the block (``make views-check`` for each variant on the databases of runs
-canon1223 and canonskip1223, 160 s and 157 s).
+each of SS and FF. On the committed views of 1.0 and 1.1 all 180 lie within 2 ps of the
+block (``make views-check`` for each variant on the databases of runs mend1224c and
+mendskip1224, 326 s and 302 s); the speed grade's views are those of run speed1200_full3.
 ``make views-check-bad`` passes only because that check fails on a model with one
 arc moved by 50 ps.
 
-The committed views of both releases are those of runs canon1223 (1.0) and
-canonskip1223 (1.1). A second clean clone at another path (run canon1223b) built
-the same LEF, SDC, Liberty and netlist views, byte for byte, for both releases, and
-so did the clean checkout of run canonclean1223, where ``rebuilt`` passed 7 of 7
-for each release. The GDS and SPEF views are
-not committed: the SPEF files carry a date line, and the two clones' GDS files,
-of the same size, differ in 952 bytes from the library header's date stamp on, so
-the GDS checksums below belong to run canon1223's clone. Views built from the
-first 1.0 release run's database and from the earlier runs rebuild1222,
-rebuild1223 and skip1223 differed from these by up to a few ps; the abstract LEF
-is the same throughout.
+The committed views are those of runs mend1224c (1.0), mendskip1224 (1.1) and
+speed1200_full3 (1.2, built before the RTL mend). The GDS and SPEF views are not committed: the SPEF files carry a date line, and
+GDS files of the same database differ from the library header's date stamp on, so the
+GDS checksums below belong to the build of those runs. The views of the databases
+signed off before the RTL mend (canon1223, canonskip1223) differ from these by about
+15 ps in ``clk`` insertion at SS and in the arcs that follow it; the abstract LEF is the
+same throughout.
 
-.. list-table:: Views of release 1.1, run canonskip1223
+.. list-table:: Views of release 1.1, run mendskip1224
    :header-rows: 1
 
    * - View
@@ -387,36 +385,36 @@ is the same throughout.
      - SHA-256
    * - GDS with fill
      - build/views/skip/dardanelle_gbt.gds
-     - ``ad0c1946c210df098b0c0d1a1b2cf520dbb948a2b1e25db4d8bcf1469e119e7e``
+     - ``0754fdc03bcec41c6cbedabe7a3177e505d507fcb52a9e7bdaa956b45a093d63``
    * - Abstract LEF
      - handoff/1.1/dardanelle_gbt.lef
      - ``92c58d316385b1d246bb50d934dcaf84c41dded4b6e681417d7f6a0bdf6948e0``
    * - Liberty, func, SS
      - handoff/1.1/dardanelle_gbt_func_SS.lib
-     - ``036d8d503756632aa45e341b4d1ea726b54c159b96f4e2558c28b01ef72d3388``
+     - ``4cbbdc78a9031c1288d3b96cdbd55a879e769207d2fe2a8fdd0f6b05934fb303``
    * - Liberty, func, FF
      - handoff/1.1/dardanelle_gbt_func_FF.lib
-     - ``aaa0531f2295f8192ecc3d9ec7da3e9a959f1735162f6b96b1ef3f38592d769d``
+     - ``e73d3a04f32d2f9fe74a99973e31978955c9e4be5a7418617bc9248008d80aa8``
    * - Liberty, shift, SS
      - handoff/1.1/dardanelle_gbt_shift_SS.lib
-     - ``de9eeda27e0480317fc61ae92c95770db0151aeea73ea4e663213b6ac08ad2d3``
+     - ``9907d3c1f8f70951ef5d5385e8a14c3d3a04b46b1ebeac45d3d924f57facdc75``
    * - Liberty, shift, FF
      - handoff/1.1/dardanelle_gbt_shift_FF.lib
-     - ``493e2d8165e90a958a5c9389d70dbe4cd64a3f1609629dd0e17e026abb990466``
+     - ``4eaca9075e95d40a120aab7eea5857f59bdebe499a9ee4eeb344baf63a9ecaa6``
    * - SDC for the top, func
      - handoff/1.1/dardanelle_gbt_func.sdc
-     - ``a6ffc2f4d57141c30fe7f75bca29c1a673ae67a04fc80ccf9d7e06dbb9441ccc``
+     - ``4c972c69d403a06866d7a88c6bc63371ad69d3aa846d19617064950dff42b345``
    * - SDC for the top, shift
      - handoff/1.1/dardanelle_gbt_shift.sdc
-     - ``0d93c173ee081a2c764fcc6f3ad809d5ff99de5bffbbd8eedfce25e8d570ab0a``
+     - ``ca6c989c27d6a5c5f9f3ae086cbb1ea4fd3963f8055ca1e60fafc1b85cb4d2f8``
    * - Netlist
      - build/views/skip/dardanelle_gbt.v
-     - ``d05dfa110810f6a88690a5823c09396346a3f8e07b7d1cc372edc359ef605776``
+     - ``1af7cf00e63e2236de48cc1a7dd7de8be898a64492569c2e6b255ae7a7e2800f``
    * - Netlist with physical cells and supplies
      - build/views/skip/dardanelle_gbt.pg.v
-     - ``a922a20a9b0cd093560779dc68a3f932ba52156d5b3b47c75081161f26b082e2``
+     - ``6f03204b9d1dbb547b93b02312bc3dfd1fb880e7d6f71fb6f89ff681a3fff96f``
 
-.. list-table:: Views of release 1.0, run canon1223
+.. list-table:: Views of release 1.0, run mend1224c
    :header-rows: 1
 
    * - View
@@ -424,43 +422,44 @@ is the same throughout.
      - SHA-256
    * - GDS with fill
      - build/views/base/dardanelle_gbt.gds
-     - ``b8923d44962c4d0af44baf64ae14c8758c84d8af658a48d778ad2307bf1df29f``
+     - ``9d791138615508bddd89f448f13675d2cc1e156270169edefccf3c6ef5a67f6d``
    * - Abstract LEF
      - handoff/1.0/dardanelle_gbt.lef
      - ``829aee9a66d3a829f6f9e4c4969390e486936d69aad3c0f4881a5362f9320444``
    * - Liberty, func, SS
      - handoff/1.0/dardanelle_gbt_func_SS.lib
-     - ``d7bf400a0ea6417c1ceb1c11fd178af6c16b1f73be5c060fb149fab566de355d``
+     - ``49892186498d31de1ab2f532d626339c75b0227123654fc6592e137886b3cfdc``
    * - Liberty, func, FF
      - handoff/1.0/dardanelle_gbt_func_FF.lib
-     - ``04f4a955b4ab85f70df3b39710d224418572d5ef61355c130b2b6b6415f8e169``
+     - ``cfeb8617220bc7d27a9bb6812b407d16b9bc712c4f3330044fe0b6a4184c7cc7``
    * - Liberty, shift, SS
      - handoff/1.0/dardanelle_gbt_shift_SS.lib
-     - ``9409da5aba0d09979dca968ab11d931ea8c1cb71dbdd536ec690eacfa446542b``
+     - ``8c1ffd14e86fc1dc11d4f952c931032cb574bebd1b284f7ad9a3295d4b8e9d84``
    * - Liberty, shift, FF
      - handoff/1.0/dardanelle_gbt_shift_FF.lib
-     - ``12570e2ffddf41ee061969a3317d025f3d9251e62f259af5797658c2291dc79b``
+     - ``9a96366b5637373c4abb461f6da9ed5ea7361f518345cf9c39392c2e6b3882ba``
    * - SDC for the top, func
      - handoff/1.0/dardanelle_gbt_func.sdc
-     - ``785e18de2de7bc417ad72b8d9c0997f8d94e1bf8bf2d59d1143fbba40d57a14a``
+     - ``a7c1850537cc0e3f813ae7756439c7c6f2efd436e1b766215a9f128c20dad0c5``
    * - SDC for the top, shift
      - handoff/1.0/dardanelle_gbt_shift.sdc
-     - ``02eaa1dc5c848f1b84166019dcdee527b3c1d47070a9ea4f7d7b7c59b473d98e``
+     - ``bd718c1a7fdef015bdfe85b2d717f0be9d164500b64ecd151abde1c845dc47f5``
    * - Netlist
      - build/views/base/dardanelle_gbt.v
-     - ``70d792899b4a6b02d75e95f89ea461377dc60a86f9a8c42e4af28436e6fdee92``
+     - ``e708fd9a1524444017099d00433f4330aed64890de224e13bd95e628f3bae582``
    * - Netlist with physical cells and supplies
      - build/views/base/dardanelle_gbt.pg.v
-     - ``694baaccf9c7db4b82d5aa4ce753579c5c7d036abcf1121572870699751a4019``
+     - ``c0bb7a482df068c75bf52607b3330359ddfe52081f6dae756b725594ff2fb383``
 
 The first 1.0 release run's own GDS had SHA-256
 ``5cf987c094c6f991984eecd12d09890b36cf60cb36f0ec9c2bdb45d348c124a9``.
 
 The Liberty views carry each arc late and early, set for a 5% cell derate on the
 instance at the top, and must be timed with propagated clocks. Without a driver on
-the clock pins, the mean insertion for ``clk`` is 321.7 ps at SS and 209.9 ps at FF
-in the 1.0 views and 323.7 ps and 211.3 ps in the 1.1 views, and for ``ring_clk``
-105.0 ps and 70.6 ps, and 105.4 ps and 70.8 ps (the SDC views' headers).
+the clock pins, the mean insertion for ``clk`` is 336.9 ps at SS and 221.8 ps at FF
+in the 1.0 views and 337.0 ps and 221.8 ps in the 1.1 views, and for ``ring_clk``
+104.0 ps and 70.0 ps, and 104.5 ps and 70.4 ps (the SDC views' headers). The views of
+canon1223 and canonskip1223 read about 15 ps less for ``clk`` at SS.
 
 Open items and limits
 ---------------------
@@ -473,32 +472,35 @@ Nothing is left in signoff/pending. These limits stay:
   access writes its access points in a thread-dependent order, which leaves a few
   differing bytes in the databases but not in their wires, DEF or views
   (runs/eco_skip.rst, Repeatability).
-- The 1.1 ECO route takes the wires off every net within 5 um of a new cell
-  (9,066 nets) and routes them again from their guides, since keeping the old
-  wires stopped the router (DRT-1231). 6,979 nets came out rerouted, against 401
-  in the earlier ECO that kept them, and the timing ECO then resized 7 cells.
+- The eco stage's route of new cells into the existing wiring stopped with DRT-1231
+  (a pin without access point, 55 to 80 um from any new cell) in every rebuild of the
+  mended RTL: 1.0's delay cell, 1.1's functional ECO and the speed grade's delay
+  cells. The stage then routes every signal net afresh on the same placement
+  (flow/eco_route.tcl, scope all), which moves slack by a few ps and can lengthen
+  wires: in 1.0 two hold cells then broke the slew limit, which the slew step mends by
+  swaps (flow/eco_slew.tcl), and in the speed grade the swaps run again after that
+  route (speed1200/eco_routed.tcl). In 1.1 every signal net is thus routed again
+  by the ECO, while no 1.0 cell moves.
 - The SRAMs have abstract, typical-only views. Their delays carry a 10% derate, and
   their power and the IR drop rest on the specification's estimates of 2 mW and
   6 mW a macro, so every SRAM figure is an estimate.
 - The FF library of the RVT SIMPLE cells is a later release than the SS one, and
   OpenSTA warns of 14 arcs that differ (STA-1111) when both are loaded.
 - The ECO stage mends setup only by threshold-voltage swaps. Hold that the swaps leave
-  under their 3 ps margin gets delay cells and an incremental route (runs/eco_cells.rst);
-  the first release database needed none, and the stage, as it stood after that
-  release, rebuilt that database byte for byte. In 1.1 the swaps resized 7 cells.
-- The ingress input paths are the closest to their limit (+3.0 ps in 1.1, +3.2 ps
-  in 1.0, at SS). Their hold at
+  under their 3 ps margin gets delay cells and a route (runs/eco_cells.rst); a hold
+  miss that appears only after a whole reroute gets no further delay cell, only swaps
+  (in the speed grade). The hold left at sign-off is small: +2.0 ps in 1.0,
+  +1.7 ps in 1.1 and +3.8 ps at FF in the speed grade (run speed1200_full3).
+- The ingress input paths are among the closest to their limit at SS. Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
-- The releases above clear the best splits and ``record_error`` on a core reset. A
-  core reset in the two ring cycles after a node's acknowledge can then let the
-  station copy cleared splits and set ``done``, before ``core_reset`` shows. The RTL
-  after these releases keeps the results through a core reset until the next node
-  replaces them, and ``reset_race_tb`` fails on the released RTL (runs/reset_race.rst).
-  No layout of the mended RTL has been signed off. Until one is, a tree builder on
-  these releases should read ``STATUS`` again three ring cycles after ``busy``
-  clears and run the node again if ``core_reset`` is then set.
+- The databases signed off before the RTL mend (commits c9f4ce9 and 7e4fa08) clear
+  the best splits and ``record_error`` on a core reset, so a core reset in the two
+  ring cycles after a node's acknowledge can let the station copy cleared splits and
+  set ``done`` before ``core_reset`` shows (runs/reset_race.rst). A tree builder that
+  still runs one of them should read ``STATUS`` again three ring cycles after
+  ``busy`` clears and run the node again if ``core_reset`` is then set.
 - Mutant 103 (the core reset term of the scanner's clock-gate enable, 101 in the
-  speed grade) survives in the RTL after these releases. Without that term a core
+  speed grade) survives in the mended RTL. Without that term a core
   reset while the scanner idles leaves some of its state in place until the next
   scan starts. The mutants check neither proved it harmless nor found a run that
   catches it once the splits are kept, and it is within the bars.

@@ -96,12 +96,12 @@ mutants by the design's own bench.
 Layout
 ------
 
-Each release needs its layout rebuilt from the mended RTL. Runs mend1224 (1.0)
-and mend1200 (speed grade), at 8 threads each, went through synthesis, tree,
-route and fill without trouble. The eco stage then added delay cells for hold
-in ``shift`` and stopped in their incremental route.
+Each release's layout was rebuilt from the mended RTL at 8 threads. Runs mend1224 (1.0)
+and mend1200 (speed grade) went through synthesis, tree, route and fill without trouble.
+The eco stage then added delay cells for hold in ``shift`` and stopped in their route
+into the existing wiring (the near scope of flow/eco_route.tcl).
 
-.. list-table:: Eco stage of the rebuilt layouts (SS for setup, FF for hold)
+.. list-table:: Eco stage before the delay cells' route (SS for setup, FF for hold)
    :header-rows: 1
 
    * - Run
@@ -109,7 +109,7 @@ in ``shift`` and stopped in their incremental route.
      - ``func`` hold after swaps
      - ``shift`` hold before delay cells
      - Delay cells
-     - Route
+     - Near-scope route
    * - mend1224 (1.0)
      - +15.4 ps
      - +5.4 ps
@@ -130,44 +130,77 @@ Both stops name a scan-enable pin 55 to 80 um from the nearest new cell:
    [ERROR DRT-1231] Pin scanner/gain/right_divide/stage\[2\].carry_q\[17\]$_DFF_P_/SE does not have access point
 
 The pin's net (51 pins, a branch of the scan-enable tree) is not one that the
-ECO changes. Two trials on the 1.0 eco database (5_4_eco_8.odb) narrowed the
-cause. With only the two changed nets given guides, and every other net kept
+ECO changes. With only the two changed nets given guides, and every other net kept
 as routed, the router stopped on the same pin, so rerouting the nets near the
 new cell is not what exposes it. With ``-no_pin_access`` the router refused the
 new cells' nets (DRT-0218, guide not connected). The router's pin access in the
 ECO session finds no access point for that pin, and a net that it rips up
 near a marker then cannot reach it.
 
-A third trial routed the whole 1.0 eco database afresh, every net from a new
-global route, with the delay cell in place. It ended with 0 markers after
-about 30 minutes at 8 threads, and the flow's own survey of that database,
-extracted, read:
+Route from scratch
+~~~~~~~~~~~~~~~~~~
 
-.. list-table:: 1.0 eco database routed afresh (flow survey, not sign-off)
+A trial routed the whole 1.0 eco database afresh, every signal net from a new global
+route, with the delay cell in place, and ended with 0 markers. The eco stage now does so
+when the near scope stops with DRT-1231 (scope all, commit b2fe097); placement, grid and
+cells stay as they are. In the rebuild, run mend1224b, this route took 27 minutes at 8
+threads, and its database was byte for byte the trial's.
+
+Sign-off of that database (``--record``) then failed ``electrical`` on two nets, each a
+hold cell (``hold5046`` and ``hold4961``, HB4xp67 RVT, placed by the tree stage's repair)
+driving one scan input 53 um away: 370 and 344 ps at SS against Liberty's 320 ps. The
+rerouted net of ``hold5046`` carries 15.2 fF of wire. The eco stage now ends with a slew step
+(flow/eco_slew.tcl, commit 488f9d9): on a new extraction the driver of each pin over
+300 ps takes the next faster flavour, and hold through each swapped cell is checked at
+FF. In mend1224b it swapped ``hold5046`` to SLVT and ``hold4961`` to LVT, with 54.3 and
+58.5 ps of FF hold left through them.
+
+The speed grade's route from scratch (run mend1200b) left func setup at -4.8 ps at SS
+and hold at -3.2 ps at FF in the flow's sessions. Its eco stage now runs the swaps again
+on the extraction of its own route before the slew step (speed1200/eco_routed.tcl,
+commit 0389a36); swaps change no wire.
+
+Results
+~~~~~~~
+
+.. list-table:: Rebuilds of the mended RTL at 8 threads (sign-off at SS unless named)
    :header-rows: 1
 
-   * - Mode and corner
+   * - Run
+     - Eco stage
+     - Sign-off
      - Setup
      - Hold
-   * - ``func``, SS
+   * - mend1224b (1.0, b2fe097)
+     - near scope stopped (DRT-1231), whole reroute 0 markers in 27 min
+     - ``--record``: FAIL, ``electrical`` (slew of two hold cells' nets)
      - +11.2 ps
-     - +5.6 ps
-   * - ``func``, FF
-     - +152.4 ps
-     - +2.7 ps
-   * - ``shift``, SS
-     - +467.4 ps
-     - +2.0 ps
-   * - ``shift``, FF
-     - +636.6 ps
-     - +2.7 ps
+     - +2.0 ps (shift)
+   * - mend1224c (1.0, 488f9d9)
+     - as mend1224b, then the slew step: 2 swaps, FF hold through them 54.3 and 58.5 ps
+     - ``--record`` from the files of 60ee0a5: SIGNOFF PASS, 29 passed
+     - +11.2 ps
+     - +2.0 ps (shift), +2.7 ps at FF
+   * - mendskip1224 (1.1 on mend1224c)
+     - functional ECO's near-scope route stopped (DRT-1231 on ``ingress/sibling_gradient[14]`` SI), whole reroute 0 markers in 15 min; 2 delay cells routed in the near scope
+     - ``--record`` from the files of 7868bcc: SIGNOFF PASS, 30 passed; ``frozen``: 0 cells moved, 22,873 nets rerouted
+     - +9.7 ps
+     - +1.7 ps (shift), +3.7 ps at FF
+   * - mend1200b (speed grade, b2fe097)
+     - near scope stopped, whole reroute 0 markers in 29 min; the flow's sessions then read func setup -4.8 ps at SS and hold -3.2 ps at FF
+     - not run
+     -
+     -
+   * - mend1200c (speed grade, 0389a36)
+     - as mend1200b, then the swaps again: setup +3.3 ps, FF hold -0.03 ps at ``lanes[3].lane_unit/address_bin[0]`` SI, whose launching flop was already RVT
+     - not run
+     -
+     -
+   * - mend1200d (speed grade, c9ca788)
+     - as mend1200c, with the capture step; the first attempt at 4168f8c stopped in the wrapper's first repair session (a top-level ``return``), fixed at c9ca788
+     - not yet run
+     -
+     -
 
-None of the three trials is in the flow. A route of the timing ECO's delay
-cells from scratch looks like the way through for 1.0 and the speed grade, but
-its hold lies under the stage's 3 ps target at three of the four corners, and it
-has not been signed off.
-
-Not done: no release has a routed database of the mended RTL, so there is no
-sign-off run, no hand-off view and no release 1.1 ECO of it. The committed
-views in handoff/ and the sign-off figures in runs/signoff.csv are still those
-of the databases built before the fix.
+The whole reroute repeats: mend1224b's eco database was byte for byte that of the
+earlier trial, and 1.0's views from mend1224b and mend1224c are the same files.

@@ -52,3 +52,9 @@ clean1200b,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_
 clean1224,sign-off,9.4,0,3.8,0,0,8384.1,56.1,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 on a fresh clone of 725201a, empty build folder and HOME: SIGNOFF PASS dardanelle_gbt 30 (setup +3.2, hold +4.7 ps), dardanelle_gbt_skip 31 (+3.0, +3.9 ps) and dardanelle_gbt_1200 31 passed (figures in this row), rebuilt and record pass for each, every own check passes; speed grade databases byte-identical to speed1200_full3; exit 0 after 12,417 s"
 mend1224,eco (stopped),15.4,,-2.2,0,,,,"1.0 from the RTL that keeps the results through a core reset (a46824e), make final NUM_CORES=8; route 0 markers; eco swaps leave shift hold -2.2 ps at FF (hist_port/parent_data[236] SI), one delay cell, whose incremental route stopped with DRT-1231 on a far scan-enable pin; runs/reset_race.rst"
 mend1200,eco (stopped),4.0,,-22.1,0,,,,"speed grade from the mended RTL, make speed-final NUM_CORES=8; route 0 markers; three delay cells for shift hold at FF, incremental route stopped with DRT-1231 on hist_port/hout_tdata[47] SE; runs/reset_race.rst"
+mend1224b,sign-off (failed),11.2,0,2.0,0,0,8149.5,55.3,"1.0 from the mended RTL at b2fe097, make final NUM_CORES=8: the eco stage's near-scope route stopped with DRT-1231 and the whole reroute ended with 0 markers in 27 min; signoff --record: electrical failed, two hold cells driving scan inputs 53 um away at 370 and 344 ps of slew at SS (limit 320); runs/reset_race.rst"
+mend1224c,sign-off,11.2,0,2.0,0,0,8149.5,55.3,"1.0 from the mended RTL at 488f9d9 with the eco stage's slew step (hold5046 to SLVT, hold4961 to LVT): signoff --record from the files of 60ee0a5, SIGNOFF PASS dardanelle_gbt 29 passed; own checks pass (SLVT 23.5%, 8,815 flops on 9 chains), accumulate paths +152.6 ps"
+mendskip1224,sign-off,9.7,0,1.7,0,0,8171.3,55.3,"1.1 ECO on mend1224c (make skip-final NUM_CORES=8 at 488f9d9): the functional route's near scope stopped with DRT-1231, whole reroute 0 markers in 15 min, 2 delay cells routed in the near scope; signoff --record from the files of 7868bcc: SIGNOFF PASS dardanelle_gbt_skip 30 passed, frozen 0 moved, 22,873 nets rerouted"
+mend1200b,eco,-4.8,,-3.2,0,,,,"speed grade from the mended RTL at b2fe097: near scope stopped with DRT-1231, whole reroute 0 markers in 29 min; the flow's sessions on the rerouted database read func setup -4.8 ps at SS, hold -3.2 ps at FF; not signed off"
+mend1200c,eco,3.3,,-0.03,0,,,,"speed grade at 0389a36 with the swaps again after the route: FF hold -0.03 ps at lanes[3].lane_unit/address_bin[0] SI (launching flop already RVT); not signed off"
+release1224,sign-off,11.2,0,2.0,0,0,8149.5,55.3,"signoff run --release of 1.0 (mend1224c) and 1.1 (mendskip1224) from a clean worktree of 58dc97f, lock and recorded figures compared: SIGNOFF PASS dardanelle_gbt 30 passed, dardanelle_gbt_skip 31 passed"

@@ -13,49 +13,54 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 
 ## Releases
 
-| Release | What it is | Commit | Database and figures | Sign-off |
-| --- | --- | --- | --- | --- |
-| 1.0 | the block at 937.5 ps | c9f4ce9 | run canon1223 | `SIGNOFF PASS dardanelle_gbt: 30 passed`, `--release` at c9f4ce9 |
-| 1.1 | 1.0 with the skip masks, a functional ECO on the routed 1.0 layout | c9f4ce9 | run canonskip1223 | `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, `--release` at c9f4ce9 |
-| 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | 7e4fa08 | run speed1200_full3 | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at 7e4fa08 |
+| Release | What it is | Database and figures | Sign-off |
+| --- | --- | --- | --- |
+| 1.0 | the block at 937.5 ps | run mend1224c | `SIGNOFF PASS dardanelle_gbt: 30 passed`, `--release` at 58dc97f |
+| 1.1 | 1.0 with the skip masks, a functional ECO on the routed 1.0 layout | run mendskip1224 | `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, `--release` at 58dc97f |
+| 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | run speed1200_full3, RTL before the mend | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at 7e4fa08 |
 
-The RTL at this commit keeps a node's results, totals and error bits through a core
-reset (runs/reset_race.rst). The three releases above were built and signed off before
-that fix: in them a core reset in the two ring cycles after a node's acknowledge can
-hand the tree builder cleared splits as the node's results. Their layouts have not yet
-been rebuilt from the mended RTL. The rebuilds of 1.0 and the speed grade stop in the
-eco stage, where the incremental route of the hold delay cells ends with DRT-1231, so
-`make signoff` at this commit fails there. The views in handoff/ and the figures below
-are those of the releases in the table.
+Releases 1.0 and 1.1 are built from the RTL that keeps a node's results, totals and
+error bits through a core reset (runs/reset_race.rst). They replace the databases signed
+off at commit c9f4ce9 (runs canon1223 and canonskip1223), on which a core reset in the
+two ring cycles after a node's acknowledge could hand the tree builder cleared splits as
+the node's results. The speed grade's database is still that of run speed1200_full3
+(7e4fa08), built before the mend, with that fault: its rebuild from the mended RTL (run
+mend1200d) is in its eco stage at this commit and has not been signed off, so
+handoff/1.2 and the speed grade's figures below are still speed1200_full3's, and `make
+signoff` at this commit fails at the speed grade's `rebuilt` check. Release
+1.1 is still made by the functional ECO of eco/skip on the routed 1.0 database, so no
+ECO script or patch of the earlier releases has become unneeded.
 
-The repository carries no release tags, so each release is named by its commit.
-Every release is signed off on a database that a clean checkout of its commit rebuilds.
-`make signoff NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh clone of 725201a, with an empty
-`build/` and an empty HOME, ended `SIGNOFF PASS` for `dardanelle_gbt` (30 passed),
-`dardanelle_gbt_skip` (31 passed) and `dardanelle_gbt_1200` (31 passed), with
-`rebuilt`, `record` and every own check passing, exit 0 after 12,417 s (run clean1224).
-The speed grade's tree, route, ECO and final databases it built are byte for byte those
-of run speed1200_full3, and the views of all three releases equal the committed ones.
-Earlier, run clean1200 (4350f81, empty `build/`) signed off 1.0 and 1.1 and showed that
-the speed grade's database of that time could not be rebuilt; the fix is in
-runs/closure_1200.rst.
+The repository carries no release tags, so each release is named by the run and the
+commit of its sign-off. `signoff run --release` from a clean worktree of 58dc97f, with
+the lock and the recorded figures compared, ended `SIGNOFF PASS dardanelle_gbt: 30
+passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`. `make signoff` has not been
+run from an empty build folder on these databases: a clean checkout at 725201a rebuilt and signed off the
+earlier three (run clean1224, 12,417 s), and the stages are repeatable at 8 threads
+(the 1.0 eco stage's whole reroute rebuilt its trial's database byte for byte), but the
+mended releases have not been shown to rebuild from a clean checkout.
 
-Release 1.0 was first signed off at commit 77f896e, `SIGNOFF PASS dardanelle_gbt:
-28 passed` (runs/release.rst). Its database could not be rebuilt: OpenROAD's repairs
-numbered the cells that they add in an order that follows heap addresses, so each
-rebuild routed differently and its views failed `rebuilt`. The flow now makes those
-cells again in order of place (flow/canonical.tcl), and the 1.0 database of the
-hand-off is the rebuild of run canon1223 with that flow. The RTL, constraints,
-floorplan and the rest of the flow are unchanged.
+In these rebuilds the eco stage's route of its delay cells into the existing wiring
+stopped with DRT-1231 on pins far from any new cell, in 1.0, in 1.1's functional ECO and
+in the speed grade. Where that happens the stage now routes every signal net afresh on
+the same placement (flow/eco_route.tcl), and then mends slew by threshold-voltage swaps
+on a new extraction (flow/eco_slew.tcl). The speed grade also runs its swaps again on
+that extraction (speed1200/eco_routed.tcl).
+
+Release 1.0 was first signed off at commit 77f896e (runs/release.rst), and its flow was
+made repeatable later: OpenROAD's repairs numbered the cells that they add in an order
+that follows heap addresses, and the flow now makes those cells again in order of place
+(flow/canonical.tcl).
 
 Release 1.1 adds the skip masks `CHILD_SKIP` (0x05) and `SIBLING_SKIP` (0x06) and
 reads revision 2 in `ID[15:8]`. It is a functional ECO on the routed 1.0 layout
-(runs/eco_skip.rst): 156 cells added in free sites, 34 register inputs rewired, no
-1.0 cell moved, 7 resized by the timing ECO.
+(runs/eco_skip.rst): 156 cells added in free sites and 34 register inputs rewired, with
+no 1.0 cell moved; on the mended 1.0 database every signal net was routed again
+and 22,873 nets came out with other wires than in 1.0; the timing ECO resized 1 cell.
 
 Speed grade 1200 runs `clk` at 833.3 ps (1.2 G records a second) with release 1.1's
 function, ports, pins, pin order and outline, on base layers built from its own RTL.
-We kept it in its own files (speed1200/: the 1.1 RTL with three patches, its own
+It is kept in its own files (speed1200/: the 1.1 RTL with three patches, its own
 constraints, flow settings, hooks and sign-off configuration
 signoff/dardanelle_gbt_1200.toml), with settings in flow/flow.mk and hooks in
 flow/cts_post.tcl that are empty for 1.0 and 1.1. Their stamps, databases and views
@@ -68,34 +73,34 @@ spare cells (doc/spares_1200.rst) and a stronger grid over the lane strip
 
 ## Targets and results
 
-Figures are from sign-off at SS unless named, on each release's present database. The
-clean rebuild of run clean1224 gave all three releases the same sign-off figures. Where the speed grade's
-target differs, it is given in its own column.
+Figures are from sign-off at SS unless named, on each release's present database (the
+runs named in the header). Where the speed grade's target differs, it is given in its own
+column.
 
-| Target | 1.0 and 1.1 | 1.0, run canon1223 | 1.1, run canonskip1223 | Speed grade 1200 | 1.2, run speed1200_full3 |
+| Target | 1.0 and 1.1 | 1.0, run mend1224c | 1.1, run mendskip1224 | Speed grade 1200 | 1.2, run speed1200_full3 (before the mend) |
 | --- | --- | --- | --- | --- | --- |
-| `clk` setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | +3.2 ps | +3.0 ps | 833.3 ps | +9.4 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.7 ps (SS, shift) | +3.9 ps (SS, shift) | no miss | +3.8 ps (FF) |
-| Shift mode setup at SS, 10 ns | met | +473.1 ps | +470.4 ps | met | +378.9 ps |
-| Port registers near the mean clock arrival | 5% (46.9 ps) | 24.9 ps | 23.1 ps | 5% (41.7 ps) | 32.3 ps |
-| Clock slew at TT | 60 ps | 33.1 ps | 36.7 ps | 60 ps | 27.9 ps |
+| `clk` setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | +11.2 ps | +9.7 ps | 833.3 ps | +9.4 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +2.0 ps (SS, shift), +2.7 ps (FF) | +1.7 ps (SS, shift), +3.7 ps (FF) | no miss | +3.8 ps (FF) |
+| Shift mode setup at SS, 10 ns | met | +467.4 ps | +467.4 ps | met | +378.9 ps |
+| Port registers near the mean clock arrival | 5% (46.9 ps) | 23.5 ps | 23.4 ps | 5% (41.7 ps) | 32.3 ps |
+| Clock slew at TT | 60 ps | 32.0 ps | 34.1 ps | 60 ps | 27.9 ps |
 | Buffer at every port | all | all 774 | all 774 | all | all 774 |
 | Records per cycle | 1, no stall | `record_stalls` 0 | 0 | 1, no stall | 0 |
 | Node-pair scan at one candidate a cycle | 2 x 6 x 128 = 1,536 cycles | met, 1,543 from last record to last beat | met, 1,543 | at most 1,600 from last record to last beat | 1,543 |
 | Back-to-back same-bin records | bit-exact | 5,880 | 5,880 | bit-exact | 5,880 |
-| Accumulate and forwarding, `make accumulate-paths` | met, no exception | +157.9 ps | +157.9 ps | met, no exception | +120.7 ps |
-| Cells, synthesized and placed | about 50,000, at most 100,000 | 53,786 and 55,262 | 54,234 and 55,418 | at most 100,000 | 54,670 and 57,000 |
-| SLVT share, `make flow-check` | at most 35% | 23.2% | 23.1% | at most 35% | 21.2% |
-| Outline, utilization at floorplan and routed | die 200.664 x 143.91 um | 54.0% and 55.2% | 54.0% and 55.3% | the same die, frozen | 54.4% and 56.1% |
-| Signals M1 to M7, power M8 and M9 | | no signal above M7 | no signal above M7 | | no signal above M7 |
+| Accumulate and forwarding, `make accumulate-paths` | met, no exception | +152.6 ps | +149.2 ps | met, no exception | +120.7 ps |
+| Cells, synthesized and placed | about 50,000, at most 100,000 | 53,854 and 55,388 | 53,756 and 55,545 | at most 100,000 | 54,670 and 57,000 |
+| SLVT share, `make flow-check` | at most 35% | 23.5% | 23.4% | at most 35% | 21.2% |
+| Outline, utilization at floorplan and routed | die 200.664 x 143.91 um | 54.0% and 55.3% | 54.0% and 55.3% | the same die, frozen | 54.4% and 56.1% |
+| Signals M1 to M7, power M8 and M9 |  | no signal above M7 | no signal above M7 |  | no signal above M7 |
 | Static IR drop, worst rail | 3% | 2.66% (18.6 mV) | 2.66% (18.6 mV) | 3% | 1.80% (12.6 mV) |
-| Power, workload at TT | | 72.07 mW | 72.10 mW | | 82.62 mW |
+| Power, workload at TT |  | 72.11 mW | 72.14 mW |  | 82.62 mW |
 | DRC, LVS, router markers | clean | 0, clean, 0 | 0, clean, 0 | clean | 0, clean, 0 |
 | Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 90% | 100% and 99.7% |
-| Mutants, all and control | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) | the same | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) |
+| Mutants, all and control | 85% of 30, 70% of 20 | 100% and 95% (survivor 103) | the same | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) |
 | Scan, `make scan-shift` | full scan | 8,815 flops on 9 chains | 8,839 flops on 9 chains | full scan | 9,210 flops on 9 chains, spares included |
 | Reset, `scripts/xcheck.sh` | no control output unknown | pass | pass | the same | pass |
-| Spare cells, `make speed-spares` | | | | about 1% | 560 (504 gates, 56 scan flops), 0.98% |
+| Spare cells, `make speed-spares` |  |  |  | about 1% | 560 (504 gates, 56 scan flops), 0.98% |
 
 The scan figure is the bench's `bench_scan_cycles`, counted from the last record to the
 last `hout` beat with `hout_tready` high. It holds the 1,536 cycles of the scan, the
@@ -108,7 +113,7 @@ views, the ECO stage mends setup only by threshold-voltage swaps, and the ingres
 paths remain the closest to their limit. The first 1.0 release run's own figures are in
 runs/release.rst.
 
-Pictures of the first 1.0 release database (commit 77f896e): [units](runs/layout_units.png),
+Pictures of the 1.0 database of run mend1224c (`make layout-images`): [units](runs/layout_units.png),
 [routing on M4 to M7](runs/layout_routing.png),
 [a lane channel](runs/layout_lane_channel.png) and
 [the parent channel](runs/layout_parent_channel.png). The speed grade's picture, with
@@ -145,7 +150,7 @@ packages where pip may not change a system Python.
 | `make unit` | the FP32 arithmetic unit benches against NumPy |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make ci-function` | bench, coverage and mutants |
-| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells, routed into the existing wiring or, where the router finds a pin without access point (DRT-1231), with every signal net routed afresh on the same placement (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
+| `make synth floorplan place cts route eco final` | the flow stages, each redone when its inputs' content changes; `eco` mends what extraction shows by threshold-voltage swaps, then hold by delay cells, routed into the existing wiring or, where the router finds a pin without access point (DRT-1231), with every signal net routed afresh on the same placement, then slew by swaps on a new extraction (`FLOW_EXTRA_VARS=ECO_HOLD_TARGET=8` raises the hold target from 3 ps) |
 | `make flow-ci` | the flow through placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | every stage of all three releases, their views, the whole sign-off of each (signoff/dardanelle_gbt.toml for 1.0, signoff/dardanelle_gbt_skip.toml for 1.1, signoff/dardanelle_gbt_1200.toml for the speed grade) and the project's own checks on each final database; fails when any of them fails |
