@@ -28,7 +28,7 @@ which its release run was made.
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
    * - 1.2, speed grade 1200
-     - run speed1200_full3, ``--release`` at 7e4fa08, RTL before the mend; the rebuild from the mended RTL (run mend1200d) is not yet signed off
+     - run speed1200_full3, ``--release`` at 7e4fa08, RTL before the mend; the rebuild from the mended RTL (run mend1200d) failed sign-off on port skew
      - variant ``speed1200``, base layers of its own from the 1.1 RTL with the speed grade's patches
      - 2
 
@@ -65,7 +65,14 @@ faults``. The views below are in handoff/1.2. The closure, the runs that came be
 and the clean rebuild are in runs/closure_1200.rst. Its rebuild from the mended RTL
 (run mend1200d) routes the three delay cells by a whole reroute, runs the swaps again
 on that route's extraction, and moves flops whose hold stays under the margin at FF to
-RVT (speed1200/eco_routed.tcl); it has not been signed off.
+RVT (speed1200/eco_routed.tcl). Its sign-off (``--record`` from the files of
+c9ca788, not committed) failed ``clocks`` alone: ``port_skew`` read 49.5 ps at SS and
+43.4 ps at TT against 41.7 ps, with 46 of 878 port registers over, the earliest
+``hist_port/hout_valid`` at 331.9 ps against a mean of 381.5 ps. Setup (+3.3 ps), hold
+(+2.4 ps) and the other 29 checks passed. The eco stage's first step, which swaps the
+leaf buffers of early port registers to RVT, had already left them at most 43.2 ps from
+the mean in the flow's own extraction, against 32.3 ps on speed1200_full3; the tree of
+the mended netlist, not only the whole reroute, sets them early.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +506,10 @@ Nothing is left in signoff/pending. These limits stay:
   set ``done`` before ``core_reset`` shows (runs/reset_race.rst). A tree builder that
   still runs one of them should read ``STATUS`` again three ring cycles after
   ``busy`` clears and run the node again if ``core_reset`` is then set.
+- Speed grade 1200 has no signed-off database of the mended RTL. Its rebuild (run
+  mend1200d) fails ``clocks`` on port skew (49.5 ps at SS against 41.7 ps), so the
+  speed grade's hand-off is still that of run speed1200_full3, with the core reset
+  fault above.
 - Mutant 103 (the core reset term of the scanner's clock-gate enable, 101 in the
   speed grade) survives in the mended RTL. Without that term a core
   reset while the scanner idles leaves some of its state in place until the next

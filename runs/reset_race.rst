@@ -197,10 +197,16 @@ Results
      -
      -
    * - mend1200d (speed grade, c9ca788)
-     - as mend1200c, with the capture step; the first attempt at 4168f8c stopped in the wrapper's first repair session (a top-level ``return``), fixed at c9ca788
-     - not yet run
-     -
-     -
+     - as mend1200c, with the capture step (six ``address_bin`` flops to RVT); the first attempt at 4168f8c stopped in the wrapper's first repair session (a top-level ``return``), fixed at c9ca788
+     - ``--record`` (not committed): FAIL, ``clocks``: ``port_skew`` 49.5 ps at SS, 43.4 ps at TT (limit 41.7 ps), 46 of 878 port registers over
+     - +3.3 ps
+     - +2.4 ps
 
 The whole reroute repeats: mend1224b's eco database was byte for byte that of the
 earlier trial, and 1.0's views from mend1224b and mend1224c are the same files.
+
+Open: the speed grade. Its rebuild from the mended RTL misses only the port skew limit,
+on the tree of the new netlist, so the speed grade's hand-off stays that of run
+speed1200_full3, built before the fix. Closing it needs the speed grade's port-clock step
+to reach those registers after the route as well, or a tree that clocks them nearer the
+mean, then another eco stage and sign-off.

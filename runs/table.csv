@@ -58,3 +58,4 @@ mendskip1224,sign-off,9.7,0,1.7,0,0,8171.3,55.3,"1.1 ECO on mend1224c (make skip
 mend1200b,eco,-4.8,,-3.2,0,,,,"speed grade from the mended RTL at b2fe097: near scope stopped with DRT-1231, whole reroute 0 markers in 29 min; the flow's sessions on the rerouted database read func setup -4.8 ps at SS, hold -3.2 ps at FF; not signed off"
 mend1200c,eco,3.3,,-0.03,0,,,,"speed grade at 0389a36 with the swaps again after the route: FF hold -0.03 ps at lanes[3].lane_unit/address_bin[0] SI (launching flop already RVT); not signed off"
 release1224,sign-off,11.2,0,2.0,0,0,8149.5,55.3,"signoff run --release of 1.0 (mend1224c) and 1.1 (mendskip1224) from a clean worktree of 58dc97f, lock and recorded figures compared: SIGNOFF PASS dardanelle_gbt 30 passed, dardanelle_gbt_skip 31 passed"
+mend1200d,sign-off (failed),3.3,0,2.4,0,0,8303.3,,"speed grade at c9ca788 (capture step): signoff --record, not committed: clocks failed, port_skew 49.5 ps at SS and 43.4 ps at TT against 41.7 ps (46 of 878 port registers early, hist_port/hout_valid 331.9 ps against a mean of 381.5 ps); the eco stage's first step had left port registers 43.2 ps from the mean already; 29 other checks pass"

@@ -24,10 +24,12 @@ error bits through a core reset (runs/reset_race.rst). They replace the database
 off at commit c9f4ce9 (runs canon1223 and canonskip1223), on which a core reset in the
 two ring cycles after a node's acknowledge could hand the tree builder cleared splits as
 the node's results. The speed grade's database is still that of run speed1200_full3
-(7e4fa08), built before the mend, with that fault: its rebuild from the mended RTL (run
-mend1200d) is in its eco stage at this commit and has not been signed off, so
-handoff/1.2 and the speed grade's figures below are still speed1200_full3's, and `make
-signoff` at this commit fails at the speed grade's `rebuilt` check. Release
+(7e4fa08), built before the mend, with that fault. Its rebuild from the mended RTL (run
+mend1200d) failed sign-off on port skew: `port_skew` read 49.5 ps at SS and 43.4 ps at
+TT against 41.7 ps, with 46 of 878 port registers (`hist_port`'s among them) clocked
+too early, while setup (+3.3 ps) and hold (+2.4 ps) passed. So handoff/1.2 and the speed
+grade's figures below are still speed1200_full3's, and `make signoff` at this commit
+fails at the speed grade. Release
 1.1 is still made by the functional ECO of eco/skip on the routed 1.0 database, so no
 ECO script or patch of the earlier releases has become unneeded.
 
