@@ -109,7 +109,8 @@ eco_route = { $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
       ECO_OUTPUT=$(2) ECO_ROUTE_SCOPE=all RUN_LOG_NAME_STEM=$(3)_all $(4); }; }
 # ECO_ROUTED_TCL names a variant's script for the swaps again on the extraction of the
 # stage's own route (the speed grade's speed1200/eco_routed.tcl); 1.0 and 1.1 have none.
-# Its sessions log as 5_4_eco_routed_MODE_CORNER_STEP.
+# Its first session (step ports) is the variant's clock step on that extraction, whose
+# database the swaps start from. Its sessions log as 5_4_eco_routed_MODE_CORNER_STEP.
 ECO_ROUTED_TCL ?=
 ECO_ROUTED_LAST = $(if $(ECO_ROUTED_TCL),5_4_eco_9f.odb,5_4_eco_9.odb)
 eco_routed = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(ECO_ROUTED_TCL),ECO_SPEF=5_4_eco_routed.spef \
@@ -137,8 +138,9 @@ eco: $(ECO_AFTER)
 	  && $(call eco_route,5_4_eco_8.odb,5_4_eco_9.odb,5_4_eco_route) \
 	  && $(ORFS_MAKE) $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl ECO_INPUT=5_4_eco_9.odb \
 	    ECO_SPEF=5_4_eco_routed.spef RUN_LOG_NAME_STEM=5_4_eco_extract_routed \
-	  $(if $(ECO_ROUTED_TCL),&& $(call eco_routed,func,fast,survey,5_4_eco_9.odb,) \
-	    && $(call eco_routed,func,slow,repair,5_4_eco_9.odb,5_4_eco_9a.odb) \
+	  $(if $(ECO_ROUTED_TCL),&& $(call eco_routed,func,slow,ports,5_4_eco_9.odb,5_4_eco_9p.odb) \
+	    && $(call eco_routed,func,fast,survey,5_4_eco_9p.odb,) \
+	    && $(call eco_routed,func,slow,repair,5_4_eco_9p.odb,5_4_eco_9a.odb) \
 	    && $(call eco_routed,func,fast,repair,5_4_eco_9a.odb,5_4_eco_9b.odb) \
 	    && $(call eco_routed,shift,fast,survey,5_4_eco_9b.odb,) \
 	    && $(call eco_routed,shift,slow,repair,5_4_eco_9b.odb,5_4_eco_9c.odb) \

@@ -6,6 +6,9 @@
 # sessions, where the swaps had left +4.0 and +4.9 ps before the route. Swaps change no
 # wire, so these sessions need no further route.
 #
+# Step "ports", the first of these sessions, is step "ports" of speed1200/eco_port_clocks.tcl:
+# clock buffers above port registers that the route left early take the slower flavour.
+#
 # Step "capture": eco.tcl swaps only cells on a path's data side. In run mend1200c the
 # swaps left hold at -0.03 ps at FF on lanes[3].lane_unit/address_bin[0] SI, fed straight
 # from ingress/record_bins[21], already RVT. The capture flop itself was LVT; as RVT it
@@ -13,6 +16,10 @@
 # So each flop whose D or SI hold is under the margin takes the slower flavour, if it is
 # not on a tight setup path (eco.tcl's list from the slow session), and keeps it only
 # where its own inputs gain and the worst hold does not fall.
+if {$::env(ECO_STEP) eq "ports"} {
+  source [file join [file dirname [file normalize [info script]]] eco_port_clocks.tcl]
+  exit
+}
 if {$::env(ECO_STEP) ne "capture"} {
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco.tcl]
   exit
