@@ -20,19 +20,19 @@ dardanelle_gbt_1200,bench_prefetch_hin_waits,85
 dardanelle_gbt_1200,bench_record_stalls,0
 dardanelle_gbt_1200,bench_same_bin_records,5880
 dardanelle_gbt_1200,bench_scan_cycles,1543
-dardanelle_gbt_1200,cell_area_um2,8384.1
+dardanelle_gbt_1200,cell_area_um2,8303.31
 dardanelle_gbt_1200,core_area_um2,28137.9
 dardanelle_gbt_1200,die_area_um2,28877.6
 dardanelle_gbt_1200,excepted_endpoints,1320
 dardanelle_gbt_1200,exceptions,12
-dardanelle_gbt_1200,hold_slack_ns,0.003842
+dardanelle_gbt_1200,hold_slack_ns,0.003042
 dardanelle_gbt_1200,max_delays_ns,0.8333
 dardanelle_gbt_1200,period_ns,0.8333
-dardanelle_gbt_1200,power_mw,82.6209
-dardanelle_gbt_1200,setup_slack_ns,0.009361
-dardanelle_gbt_1200,synth_cells,54670
+dardanelle_gbt_1200,power_mw,82.4886
+dardanelle_gbt_1200,setup_slack_ns,0.008263
+dardanelle_gbt_1200,synth_cells,53937
 dardanelle_gbt_1200,timed_endpoints,39426
-dardanelle_gbt_1200,wire_length_um,354049
+dardanelle_gbt_1200,wire_length_um,347508
 dardanelle_gbt_skip,bench_prefetch_hin_waits,86
 dardanelle_gbt_skip,bench_record_stalls,0
 dardanelle_gbt_skip,bench_same_bin_records,5880

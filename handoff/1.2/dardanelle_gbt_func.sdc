@@ -11,8 +11,8 @@
 #
 # clock insertion (ps)
 # clock      mean SS   late SS   mean FF   early FF   early SS
-# clk          324.5     350.9     212.6      195.8      298.1
-# ring_clk     104.6     113.2      71.0       65.2       96.0
+# clk          344.9     372.0     228.3      211.4      317.9
+# ring_clk     104.3     112.8      70.5       64.9       95.8
 #
 # The budgets were closed with BUFx4_ASAP7_75t_L driving every input and
 # 4 fF on every output. The Liberty views hold the block's own timing, with
@@ -32,30 +32,30 @@ set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # sample ingress, clk
-set_input_delay -clock clk -max 893.2 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
-set_input_delay -clock clk -min 195.8 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
-set_output_delay -clock clk -max 191.4 [get_ports {rec_tready}]
-set_output_delay -clock clk -min -195.8 [get_ports {rec_tready}]
+set_input_delay -clock clk -max 914.3 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
+set_input_delay -clock clk -min 211.4 [get_ports {rec_tdata[*] rec_tvalid rec_tlast}]
+set_output_delay -clock clk -max 170.3 [get_ports {rec_tready}]
+set_output_delay -clock clk -min -211.4 [get_ports {rec_tready}]
 
 # histogram ports, clk
-set_input_delay -clock clk -max 724.3 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
-set_input_delay -clock clk -min 195.8 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
-set_output_delay -clock clk -max 22.5 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
-set_output_delay -clock clk -min -195.8 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
+set_input_delay -clock clk -max 745.4 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
+set_input_delay -clock clk -min 211.4 [get_ports {hin_tdata[*] hin_tvalid hin_tlast hout_tready}]
+set_output_delay -clock clk -max 1.4 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
+set_output_delay -clock clk -min -211.4 [get_ports {hout_tdata[*] hout_tuser[*] hout_tvalid hout_tlast hin_tready}]
 
 # register ring, ring_clk
-set_input_delay -clock ring_clk -max 4113.2 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -min 65.2 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -max 3886.8 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -65.2 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4112.8 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -min 64.9 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -max 3887.2 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -64.9 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # resets
 # A zero input delay only ties each reset pin to the clock of its synchronizer, so that the
 # first stages count as constrained; the bound below replaces the clock's.
-set_input_delay -clock clk -max 350.9 [get_ports {rst_n}]
-set_input_delay -clock clk -min 195.8 [get_ports {rst_n}]
-set_input_delay -clock ring_clk -max 113.2 [get_ports {ring_rst_n}]
-set_input_delay -clock ring_clk -min 65.2 [get_ports {ring_rst_n}]
+set_input_delay -clock clk -max 372.0 [get_ports {rst_n}]
+set_input_delay -clock clk -min 211.4 [get_ports {rst_n}]
+set_input_delay -clock ring_clk -max 112.8 [get_ports {ring_rst_n}]
+set_input_delay -clock ring_clk -min 64.9 [get_ports {ring_rst_n}]
 
 # rst_n and ring_rst_n are asynchronous at the pins and feed only their reset synchronizers,
 # so the wire to the first stage is bounded to one core period, clock latency aside.
