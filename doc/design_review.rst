@@ -279,7 +279,7 @@ second reading.
        speed grade touches the ingress or the lanes
      - The locked bench's ``node_pairs`` passes on the speed grade's RTL
        (``make speed-bench``). ``make speed-accumulate-paths`` on run
-       speed1200_full3 gives the lane paths +120.7 ps at SS with no
+       mend1200e gives the lane paths +118.9 ps at SS with no
        exception on them
    * - S3
      - The DMA sits across the die, and its route does not get faster with

@@ -15,7 +15,7 @@ Most figures here come from the first 1.0 release run, variant ``base`` built by
 ``make signoff`` at commit 77f896e (RTL of da430a9), which ended SIGNOFF PASS
 (runs/release.rst). Every figure that depends on a run names it. The hand-off views
 of the releases now come from the databases built from the mended RTL (runs
-mend1224c and mendskip1224; the speed grade's are still those of run speed1200_full3, doc/release.rst); pins, outline and
+mend1224c, mendskip1224 and, for the speed grade, mend1200e; doc/release.rst); pins, outline and
 floorplan are the same, and the clock figures below are those of run mend1224c.
 
 Pins
@@ -223,8 +223,8 @@ clocks included, and 4 fF on every output.
      - 937.5 ps from the pin to the first synchronizer stage
 
 Hold is judged on the block alone. Its worst hold slack at sign-off is +2.0 ps for 1.0
-(run mend1224c), +1.7 ps for 1.1 (run mendskip1224) and +3.8 ps at FF for speed grade
-1200 (run speed1200_full3, built before the RTL mend). The block has not been timed flat inside a chip, with the
+(run mend1224c), +1.7 ps for 1.1 (run mendskip1224) and +3.0 ps at FF for speed grade
+1200 (run mend1200e). The block has not been timed flat inside a chip, with the
 chip's tree at its clock pins and the chip's wiring beside its edges. Such timing can read
 hold inside a block a few ps worse than the block alone, which is the size of these
 margins. So the chip should time the block flat at FF, from its netlist and SPEF, once its
@@ -757,7 +757,10 @@ places and order of the table in `Pins`_. The sign-off configuration of the
 speed grade has a ``[frozen]`` table that keeps ports, pins, pin order and
 outline against release 1.1's final database, so a moved pin fails sign-off.
 Beyond the budgets above, the chip has to take only the clock insertion of
-the speed grade's own tree (see `Clocks`_) and the five added M9 straps.
+the speed grade's own tree, treated as for 1.0 (see `Clocks`_), and the five
+added M9 straps. Its mean ``clk`` insertion, pin to registers, is 381.9 ps at SS,
+291.9 ps at TT and 241.7 ps at FF, and that of ``ring_clk`` 123.5, 94.7 and
+78.6 ps (sign-off of run mend1200e).
 
 ``make speed-views-handoff`` writes the hand-off views of the final database
 into handoff/1.2: the LEF, the top's SDC of ``func`` and ``shift``, and

@@ -28,25 +28,25 @@ which its release run was made.
      - variant ``skip``, the 1.0 database with the functional ECO of eco/skip
      - 2
    * - 1.2, speed grade 1200
-     - run speed1200_full3, ``--release`` at 7e4fa08, RTL before the mend; the rebuild from the mended RTL (run mend1200d) failed sign-off on port skew
+     - run mend1200e, ``--release`` at e52fbdd
      - variant ``speed1200``, base layers of its own from the 1.1 RTL with the speed grade's patches
      - 2
 
-The 1.0 and 1.1 databases are built from the RTL that keeps a node's results, totals and error
-bits through a core reset until the next node replaces them (runs/reset_race.rst). They
-replace the databases signed off at commit c9f4ce9 (1.0 on run canon1223, 1.1 on run
-canonskip1223). The speed grade's database is still that of run speed1200_full3 (commit
-7e4fa08), built before the mend; on it, and on the replaced ones, a core reset in the
-two ring cycles after a node's acknowledge could let the station copy cleared splits
-and set ``done`` before ``core_reset`` showed. A tree builder that still runs one of
-those databases should read ``STATUS`` again three ring cycles after ``busy`` clears
-and run the node again if ``core_reset`` is then set.
+All three databases are built from the RTL that keeps a node's results, totals and
+error bits through a core reset until the next node replaces them (runs/reset_race.rst).
+They replace the databases signed off at commit c9f4ce9 (1.0 on run canon1223, 1.1 on
+run canonskip1223) and 7e4fa08 (the speed grade, run speed1200_full3). On those, a core
+reset in the two ring cycles after a node's acknowledge could let the station copy
+cleared splits and set ``done`` before ``core_reset`` showed. A tree builder that still
+runs one of those databases should read ``STATUS`` again three ring cycles after
+``busy`` clears and run the node again if ``core_reset`` is then set.
 
 ``signoff run --release`` from a clean worktree of commit 58dc97f, with the lock and the
 recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt: 30 passed; not
 applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31
-passed; not applicable: antenna, levels, faults``. ``make signoff`` has not been run from
-an empty build folder on the 1.0 and 1.1 databases. The earlier three were rebuilt and signed off from a clean clone of 725201a
+passed; not applicable: antenna, levels, faults``. The speed grade's, from a clean
+worktree of e52fbdd, is given in its own section. ``make signoff`` has not been run from
+an empty build folder on the mended databases. The earlier three were rebuilt and signed off from a clean clone of 725201a
 (run clean1224, 12,417 s, runs/closure_1200.rst); the stages repeat at 8 threads, and
 the 1.0 eco stage's whole reroute gave its trial's database byte for byte, but the
 mended releases have not been shown to rebuild from a clean checkout.
@@ -56,23 +56,27 @@ Speed grade 1200 (release 1.2)
 
 Speed grade 1200 is release 1.1's block at 833.3 ps, on base layers of its own with the
 same ports, pins, pin order and outline (variant ``speed1200``, speed1200/ and
-signoff/dardanelle_gbt_1200.toml). Its database is still that of run
-``speed1200_full3``, built before the RTL mend, whose every stage a second build at
-another path repeated byte for byte. ``signoff run signoff/dardanelle_gbt_1200.toml
---release`` from commit 7e4fa08, with the lock and the recorded figures compared,
-ended ``SIGNOFF PASS dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels,
-faults``. The views below are in handoff/1.2. The closure, the runs that came before
-and the clean rebuild are in runs/closure_1200.rst. Its rebuild from the mended RTL
-(run mend1200d) routes the three delay cells by a whole reroute, runs the swaps again
-on that route's extraction, and moves flops whose hold stays under the margin at FF to
-RVT (speed1200/eco_routed.tcl). Its sign-off (``--record`` from the files of
-c9ca788, not committed) failed ``clocks`` alone: ``port_skew`` read 49.5 ps at SS and
-43.4 ps at TT against 41.7 ps, with 46 of 878 port registers over, the earliest
-``hist_port/hout_valid`` at 331.9 ps against a mean of 381.5 ps. Setup (+3.3 ps), hold
-(+2.4 ps) and the other 29 checks passed. The eco stage's first step, which swaps the
-leaf buffers of early port registers to RVT, had already left them at most 43.2 ps from
-the mean in the flow's own extraction, against 32.3 ps on speed1200_full3; the tree of
-the mended netlist, not only the whole reroute, sets them early.
+signoff/dardanelle_gbt_1200.toml). Its database is that of run ``mend1200e``, built
+from the mended RTL by ``make speed-final NUM_CORES=8`` at commit 754b171.
+``signoff run signoff/dardanelle_gbt_1200.toml --release`` from a clean worktree of
+commit e52fbdd, with the lock and the recorded figures compared, ended ``SIGNOFF PASS
+dardanelle_gbt_1200: 31 passed; not applicable: antenna, levels, faults``. The views
+below are in handoff/1.2. The closure and the runs before the mend are in
+runs/closure_1200.rst, and the rebuilds from the mended RTL in runs/reset_race.rst.
+
+The eco stage's route of its three delay cells stopped with DRT-1231 and routed every
+signal net afresh, which moved the clock wires too. The first rebuild (run mend1200d)
+then failed ``clocks`` alone: 46 of 878 port registers were more than 41.7 ps ahead of
+the mean arrival, ``hist_port/hout_valid`` by 49.5 ps at SS, behind leaf buffers that
+the stage's first step had already made RVT. The stage now runs a clock step on the
+extraction of that route ahead of the routed swaps (speed1200/eco_port_clocks.tcl, step
+``ports``). For the port register furthest ahead it gives the slower flavour to the
+lowest buffer on its clock path whose subtree drives no macro and no late port register.
+In mend1200e it swapped nine buffers (three of the tree's third level, four leaves and two
+repeaters) and left 39.0 ps at SS, 37.2 ps at TT and 36.1 ps at FF. The
+registers left nearest the limit are the 16 ``hist_port`` registers of
+``clkbuf_leaf_39_clk_regs``, whose leaf and parent are RVT and whose next buffer up
+also clocks parent bank 1.
 
 .. list-table::
    :header-rows: 1
@@ -82,22 +86,22 @@ the mended netlist, not only the whole reroute, sets them early.
    * - ``dardanelle_gbt.lef``
      - c817d11291d277f73bcde4d43917e6fe4cbd83747f7de078bd085443149422e4
    * - ``dardanelle_gbt_func.sdc``
-     - 15f544f71afc8febace473a56653930b4fc9c9711a71f38e70cb87e8ce96a759
+     - 76dc591d62129750b121021ca2a1a40b5801e857a07097f11c7b37872919fdff
    * - ``dardanelle_gbt_func_FF.lib``
-     - a519ae0aba31a7de0d65a2963eafa03723570e08993042358931e9ed9a8c5766
+     - 5b64649afd5bbba531bab5253ca950ab08ff52f4608d4226fb978603649b0513
    * - ``dardanelle_gbt_func_SS.lib``
-     - 759c686b3f6d976e5bb26f0747931285a03f07978c16352bf426471d19d43f82
+     - f43fb23249d9a6c09eef051fe2d7433ac01339c4f397bcabfdca50d664c4c241
    * - ``dardanelle_gbt_shift.sdc``
-     - 5dbbc992f75506b76cc79f22f3aadc0b08c630688d43df72402f70e5cfef6dad
+     - e3f10162873b298260647fce6187fa8a0a61b2d6668b20e1b6342e0f0767e9b9
    * - ``dardanelle_gbt_shift_FF.lib``
-     - f076bb5db6253a526f43cead5aea735d80cfa81f3adb2a3d63a44e46a56ffa5f
+     - 43d275a3a64caf0a75a7d35558fa4b2ee358068ffc2a81524d0f4b308cc2cdcd
    * - ``dardanelle_gbt_shift_SS.lib``
-     - e35df0664b54181af59cd08bef167384b1919b6391161caeb7237e87c8997b26
+     - d361405941957150666700f719b56e166ecb9f46f488969255fe8a0f817c40f7
 
 Targets and measured figures, speed grade 1200
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release run of commit 7e4fa08 on run ``speed1200_full3``, at SS (0.63 V, 100 C)
+From the release run of commit e52fbdd on run ``mend1200e``, at SS (0.63 V, 100 C)
 with 5% OCV and extracted parasitics unless the row names another corner.
 
 .. list-table::
@@ -108,19 +112,19 @@ with 5% OCV and extracted parasitics unless the row names another corner.
      - Measured
    * - Core clock, setup
      - 833.3 ps, 28 ps uncertainty
-     - +9.4 ps
+     - +8.3 ps (``rec_tdata[3]`` into ``ingress/record_bins[3]``)
    * - Hold at SS, TT and FF
      - 8 ps uncertainty, no miss
-     - +3.8 ps at FF, +7.4 ps at SS
+     - +3.0 ps at FF, +9.9 ps at SS (shift)
    * - Setup in shift
      - 10 ns
-     - +378.9 ps
+     - +334.5 ps
    * - Port budgets (``rec_`` 542.3 ps, ``hin_`` and ``hout_`` 373.4 ps, ``ring_`` 4 ns)
      - met against the mean register arrival
-     - met; port registers at most 32.3 ps from the mean (limit 41.7)
+     - met; port registers at most 39.0 ps from the mean at SS, 37.2 ps at TT and 36.1 ps at FF (limit 41.7)
    * - Clock slew
      - 60 ps at TT
-     - 27.9 ps
+     - 27.8 ps
    * - Records per cycle
      - one, no stall
      - ``record_stalls`` 0 on the workload
@@ -132,34 +136,34 @@ with 5% OCV and extracted parasitics unless the row names another corner.
      - 5,880 records bit-exact (``+test=same_bin``)
    * - Accumulate and forwarding paths
      - setup met with no exception
-     - worst +120.7 ps; no exception of either mode reaches them
+     - worst +118.9 ps; no exception of either mode reaches them
    * - Cells
      - at most 100,000
-     - 54,670 synthesized, 57,000 placed
+     - 53,937 synthesized, 56,449 placed
    * - SLVT share
      - at most 35%
-     - 21.2%
+     - 20.4%
    * - Outline, ports, pins and pin order
      - those of 1.1 (``[frozen]``)
-     - the same; 54.4% at the floorplan, 56.1% routed
+     - the same; 54.1% at the floorplan, 55.8% routed
    * - Layers
      - signals M1 to M7, power M8 and M9
      - met
    * - Static IR drop, TT
      - 3% per rail, the 1.0 bump plan
-     - 1.80% (12.6 mV) on VSS, 1.39% on VDD
+     - 1.80% (12.6 mV) on VSS, 1.54% on VDD
    * - Power, workload, TT
      -
-     - 82.62 mW
+     - 82.49 mW
    * - DRC, LVS, routing
      - clean
      - clean
    * - Coverage and mutants
      - 90% lines and branches; 85% and 70% of mutants
-     - 100% and 99.7%; 100% and 95% at the release run
+     - 100% and 99.7%; 100% and 95% (control mutant 101 survives)
    * - Spare cells
      - about 1% of the cells
-     - 560 (504 gates, 56 scan flops), 0.98%, in 9 of 9 regions
+     - 560 (504 gates, 56 scan flops), 0.99%, in 9 of 9 regions
 
 Release 1.1
 -----------
@@ -372,12 +376,12 @@ timing on the same extracted database: 180 arcs of ``rec_``, ``hin_``, ``hout_``
 ``ring_`` and scan ports and both clocks, 35 in ``func`` and 55 in ``shift`` at
 each of SS and FF. On the committed views of 1.0 and 1.1 all 180 lie within 2 ps of the
 block (``make views-check`` for each variant on the databases of runs mend1224c and
-mendskip1224, 326 s and 302 s); the speed grade's views are those of run speed1200_full3.
+mendskip1224, 326 s and 302 s), and all 180 of the speed grade's (run mend1200e, 371 s).
 ``make views-check-bad`` passes only because that check fails on a model with one
 arc moved by 50 ps.
 
 The committed views are those of runs mend1224c (1.0), mendskip1224 (1.1) and
-speed1200_full3 (1.2, built before the RTL mend). The GDS and SPEF views are not committed: the SPEF files carry a date line, and
+mend1200e (1.2). The GDS and SPEF views are not committed: the SPEF files carry a date line, and
 GDS files of the same database differ from the library header's date stamp on, so the
 GDS checksums below belong to the build of those runs. The views of the databases
 signed off before the RTL mend (canon1223, canonskip1223) differ from these by about
@@ -497,7 +501,7 @@ Nothing is left in signoff/pending. These limits stay:
   under their 3 ps margin gets delay cells and a route (runs/eco_cells.rst); a hold
   miss that appears only after a whole reroute gets no further delay cell, only swaps
   (in the speed grade). The hold left at sign-off is small: +2.0 ps in 1.0,
-  +1.7 ps in 1.1 and +3.8 ps at FF in the speed grade (run speed1200_full3).
+  +1.7 ps in 1.1 and +3.0 ps at FF in the speed grade (run mend1200e).
 - The ingress input paths are among the closest to their limit at SS. Their hold at
   FF needs delay cells that cost about three times their FF delay at SS.
 - The databases signed off before the RTL mend (commits c9f4ce9 and 7e4fa08) clear
@@ -506,10 +510,11 @@ Nothing is left in signoff/pending. These limits stay:
   set ``done`` before ``core_reset`` shows (runs/reset_race.rst). A tree builder that
   still runs one of them should read ``STATUS`` again three ring cycles after
   ``busy`` clears and run the node again if ``core_reset`` is then set.
-- Speed grade 1200 has no signed-off database of the mended RTL. Its rebuild (run
-  mend1200d) fails ``clocks`` on port skew (49.5 ps at SS against 41.7 ps), so the
-  speed grade's hand-off is still that of run speed1200_full3, with the core reset
-  fault above.
+- The speed grade's port registers are the closest of its clock figures to their limit:
+  39.0 ps from the mean arrival at SS against 41.7 ps (run mend1200e). Its eco stage's
+  whole reroute moves clock wires, and its clock step can only give buffers the slower
+  flavour. The 16 ``hist_port`` registers nearest the limit have RVT buffers up to the
+  one that also clocks parent bank 1, which the step leaves alone.
 - Mutant 103 (the core reset term of the scanner's clock-gate enable, 101 in the
   speed grade) survives in the mended RTL. Without that term a core
   reset while the scanner idles leaves some of its state in place until the next

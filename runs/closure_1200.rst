@@ -22,7 +22,9 @@ the estimate missed by about 10 ps here. The fix is the speed grade's first ECO 
 registers more than 36 ps ahead of the mean go from LVT to RVT, which has the same
 footprint and needs no new wire. It swapped six leaves and took the worst port register
 from 42.5 to 34.1 ps in its own session, with setup unchanged. The ECO stage and the
-final stage then ran again (``speed1200_full2``).
+final stage then ran again (``speed1200_full2``). The rebuild from the mended RTL added a second clock
+step, on the extraction of the eco stage's own route (step ``ports`` of the same
+script, runs/reset_race.rst).
 
 .. list-table:: Sign-off at SS unless named
    :header-rows: 1

@@ -160,6 +160,17 @@ and hold at -3.2 ps at FF in the flow's sessions. Its eco stage now runs the swa
 on the extraction of its own route before the slew step (speed1200/eco_routed.tcl,
 commit 0389a36); swaps change no wire.
 
+Its sign-off (run mend1200d) then failed port skew alone: the whole reroute had moved
+the clock wires, and 46 of 878 port registers sat more than 41.7 ps ahead of the mean
+arrival, ``hist_port/hout_valid`` by 49.5 ps at SS. The flow's extraction of that route
+read the same 49.5 ps. The leaves above the earliest were already RVT, from the eco
+stage's first step, so the routed sessions now start with a clock step
+(speed1200/eco_port_clocks.tcl, step ``ports``, commit 754b171): for the port register
+furthest ahead, the lowest LVT or SLVT buffer on its clock path whose subtree drives no
+macro and no port register more than 15 ps late takes the slower flavour, until none is
+more than 36 ps ahead or none has such a buffer. Step ``first`` is unchanged, so the
+route before it repeats.
+
 Results
 ~~~~~~~
 
@@ -201,12 +212,14 @@ Results
      - ``--record`` (not committed): FAIL, ``clocks``: ``port_skew`` 49.5 ps at SS, 43.4 ps at TT (limit 41.7 ps), 46 of 878 port registers over
      - +3.3 ps
      - +2.4 ps
+   * - mend1200e (speed grade, 754b171)
+     - as mend1200d up to the route, whose database was the same; the clock step swapped nine buffers (``clkbuf_3_6__f``, ``3_1__f`` and ``3_2__f``, four leaves, two repeaters) and left 39.0 ps in the flow's extraction
+     - ``--record`` (committed at e52fbdd): SIGNOFF PASS, 30 passed; ``port_skew`` 39.0 ps at SS, 37.2 ps at TT, 36.1 ps at FF; ``--release`` from a clean worktree of e52fbdd: SIGNOFF PASS, 31 passed
+     - +8.3 ps
+     - +3.0 ps at FF
 
 The whole reroute repeats: mend1224b's eco database was byte for byte that of the
 earlier trial, and 1.0's views from mend1224b and mend1224c are the same files.
 
-Open: the speed grade. Its rebuild from the mended RTL misses only the port skew limit,
-on the tree of the new netlist, so the speed grade's hand-off stays that of run
-speed1200_full3, built before the fix. Closing it needs the speed grade's port-clock step
-to reach those registers after the route as well, or a tree that clocks them nearer the
-mean, then another eco stage and sign-off.
+All three releases now have a signed-off database of the mended RTL: 1.0 on run
+mend1224c, 1.1 on run mendskip1224 and the speed grade on run mend1200e.

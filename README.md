@@ -17,26 +17,21 @@ flat ASAP7 block at 937.5 ps (1.0667 GHz) with eight SRAM macros: one
 | --- | --- | --- | --- |
 | 1.0 | the block at 937.5 ps | run mend1224c | `SIGNOFF PASS dardanelle_gbt: 30 passed`, `--release` at 58dc97f |
 | 1.1 | 1.0 with the skip masks, a functional ECO on the routed 1.0 layout | run mendskip1224 | `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, `--release` at 58dc97f |
-| 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | run speed1200_full3, RTL before the mend | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at 7e4fa08 |
+| 1.2, speed grade 1200 | 1.1's function at 833.3 ps on base layers of its own, with spare cells | run mend1200e | `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`, `--release` at e52fbdd |
 
-Releases 1.0 and 1.1 are built from the RTL that keeps a node's results, totals and
+All three releases are built from the RTL that keeps a node's results, totals and
 error bits through a core reset (runs/reset_race.rst). They replace the databases signed
-off at commit c9f4ce9 (runs canon1223 and canonskip1223), on which a core reset in the
-two ring cycles after a node's acknowledge could hand the tree builder cleared splits as
-the node's results. The speed grade's database is still that of run speed1200_full3
-(7e4fa08), built before the mend, with that fault. Its rebuild from the mended RTL (run
-mend1200d) failed sign-off on port skew: `port_skew` read 49.5 ps at SS and 43.4 ps at
-TT against 41.7 ps, with 46 of 878 port registers (`hist_port`'s among them) clocked
-too early, while setup (+3.3 ps) and hold (+2.4 ps) passed. So handoff/1.2 and the speed
-grade's figures below are still speed1200_full3's, and `make signoff` at this commit
-fails at the speed grade. Release
-1.1 is still made by the functional ECO of eco/skip on the routed 1.0 database, so no
-ECO script or patch of the earlier releases has become unneeded.
+off at commit c9f4ce9 (1.0 and 1.1, runs canon1223 and canonskip1223) and 7e4fa08 (the
+speed grade, run speed1200_full3), on which a core reset in the two ring cycles after a
+node's acknowledge could hand the tree builder cleared splits as the node's results.
+Release 1.1 is still made by the functional ECO of eco/skip on the routed 1.0 database,
+so no ECO script or patch of the earlier releases has become unneeded.
 
 The repository carries no release tags, so each release is named by the run and the
 commit of its sign-off. `signoff run --release` from a clean worktree of 58dc97f, with
 the lock and the recorded figures compared, ended `SIGNOFF PASS dardanelle_gbt: 30
-passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`. `make signoff` has not been
+passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, and from a clean worktree of
+e52fbdd `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`. `make signoff` has not been
 run from an empty build folder on these databases: a clean checkout at 725201a rebuilt and signed off the
 earlier three (run clean1224, 12,417 s), and the stages are repeatable at 8 threads
 (the 1.0 eco stage's whole reroute rebuilt its trial's database byte for byte), but the
@@ -47,7 +42,11 @@ stopped with DRT-1231 on pins far from any new cell, in 1.0, in 1.1's functional
 in the speed grade. Where that happens the stage now routes every signal net afresh on
 the same placement (flow/eco_route.tcl), and then mends slew by threshold-voltage swaps
 on a new extraction (flow/eco_slew.tcl). The speed grade also runs its swaps again on
-that extraction (speed1200/eco_routed.tcl).
+that extraction (speed1200/eco_routed.tcl), after a clock step that gives the slower
+flavour to clock buffers above the port registers that the new route clocks too early
+(speed1200/eco_port_clocks.tcl, step `ports`): run mend1200d, without it, failed
+sign-off with port registers 49.5 ps ahead of the mean arrival at SS against 41.7 ps,
+and run mend1200e, with it, signed off at 39.0 ps.
 
 Release 1.0 was first signed off at commit 77f896e (runs/release.rst), and its flow was
 made repeatable later: OpenROAD's repairs numbered the cells that they add in an order
@@ -79,30 +78,30 @@ Figures are from sign-off at SS unless named, on each release's present database
 runs named in the header). Where the speed grade's target differs, it is given in its own
 column.
 
-| Target | 1.0 and 1.1 | 1.0, run mend1224c | 1.1, run mendskip1224 | Speed grade 1200 | 1.2, run speed1200_full3 (before the mend) |
+| Target | 1.0 and 1.1 | 1.0, run mend1224c | 1.1, run mendskip1224 | Speed grade 1200 | 1.2, run mend1200e |
 | --- | --- | --- | --- | --- | --- |
-| `clk` setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | +11.2 ps | +9.7 ps | 833.3 ps | +9.4 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +2.0 ps (SS, shift), +2.7 ps (FF) | +1.7 ps (SS, shift), +3.7 ps (FF) | no miss | +3.8 ps (FF) |
-| Shift mode setup at SS, 10 ns | met | +467.4 ps | +467.4 ps | met | +378.9 ps |
-| Port registers near the mean clock arrival | 5% (46.9 ps) | 23.5 ps | 23.4 ps | 5% (41.7 ps) | 32.3 ps |
-| Clock slew at TT | 60 ps | 32.0 ps | 34.1 ps | 60 ps | 27.9 ps |
+| `clk` setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps | +11.2 ps | +9.7 ps | 833.3 ps | +8.3 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +2.0 ps (SS, shift), +2.7 ps (FF) | +1.7 ps (SS, shift), +3.7 ps (FF) | no miss | +3.0 ps (FF) |
+| Shift mode setup at SS, 10 ns | met | +467.4 ps | +467.4 ps | met | +334.5 ps |
+| Port registers near the mean clock arrival | 5% (46.9 ps) | 23.5 ps | 23.4 ps | 5% (41.7 ps) | 39.0 ps |
+| Clock slew at TT | 60 ps | 32.0 ps | 34.1 ps | 60 ps | 27.8 ps |
 | Buffer at every port | all | all 774 | all 774 | all | all 774 |
 | Records per cycle | 1, no stall | `record_stalls` 0 | 0 | 1, no stall | 0 |
 | Node-pair scan at one candidate a cycle | 2 x 6 x 128 = 1,536 cycles | met, 1,543 from last record to last beat | met, 1,543 | at most 1,600 from last record to last beat | 1,543 |
 | Back-to-back same-bin records | bit-exact | 5,880 | 5,880 | bit-exact | 5,880 |
-| Accumulate and forwarding, `make accumulate-paths` | met, no exception | +152.6 ps | +149.2 ps | met, no exception | +120.7 ps |
-| Cells, synthesized and placed | about 50,000, at most 100,000 | 53,854 and 55,388 | 53,756 and 55,545 | at most 100,000 | 54,670 and 57,000 |
-| SLVT share, `make flow-check` | at most 35% | 23.5% | 23.4% | at most 35% | 21.2% |
-| Outline, utilization at floorplan and routed | die 200.664 x 143.91 um | 54.0% and 55.3% | 54.0% and 55.3% | the same die, frozen | 54.4% and 56.1% |
+| Accumulate and forwarding, `make accumulate-paths` | met, no exception | +152.6 ps | +149.2 ps | met, no exception | +118.9 ps |
+| Cells, synthesized and placed | about 50,000, at most 100,000 | 53,854 and 55,388 | 53,756 and 55,545 | at most 100,000 | 53,937 and 56,449 |
+| SLVT share, `make flow-check` | at most 35% | 23.5% | 23.4% | at most 35% | 20.4% |
+| Outline, utilization at floorplan and routed | die 200.664 x 143.91 um | 54.0% and 55.3% | 54.0% and 55.3% | the same die, frozen | 54.1% and 55.8% |
 | Signals M1 to M7, power M8 and M9 |  | no signal above M7 | no signal above M7 |  | no signal above M7 |
 | Static IR drop, worst rail | 3% | 2.66% (18.6 mV) | 2.66% (18.6 mV) | 3% | 1.80% (12.6 mV) |
-| Power, workload at TT |  | 72.11 mW | 72.14 mW |  | 82.62 mW |
+| Power, workload at TT |  | 72.11 mW | 72.14 mW |  | 82.49 mW |
 | DRC, LVS, router markers | clean | 0, clean, 0 | 0, clean, 0 | clean | 0, clean, 0 |
 | Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 90% | 100% and 99.7% |
-| Mutants, all and control | 85% of 30, 70% of 20 | 100% and 95% (survivor 103) | the same | 85% of 30, 70% of 20 | 100% and 100% (95% of control at a release run) |
+| Mutants, all and control | 85% of 30, 70% of 20 | 100% and 95% (survivor 103) | the same | 85% of 30, 70% of 20 | 100% and 95% (survivor 101) |
 | Scan, `make scan-shift` | full scan | 8,815 flops on 9 chains | 8,839 flops on 9 chains | full scan | 9,210 flops on 9 chains, spares included |
 | Reset, `scripts/xcheck.sh` | no control output unknown | pass | pass | the same | pass |
-| Spare cells, `make speed-spares` |  |  |  | about 1% | 560 (504 gates, 56 scan flops), 0.98% |
+| Spare cells, `make speed-spares` |  |  |  | about 1% | 560 (504 gates, 56 scan flops), 0.99% |
 
 The scan figure is the bench's `bench_scan_cycles`, counted from the last record to the
 last `hout` beat with `hout_tready` high. It holds the 1,536 cycles of the scan, the
