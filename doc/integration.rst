@@ -658,8 +658,8 @@ kit has no scan flip-flop with an asynchronous clear. In test their outputs
 are controlled from ``rst_n`` and ``ring_rst_n``. Scan therefore reaches
 8,815 of the 8,822 flip-flops, and the faults that it cannot test are those
 on the seven flops' own pins and on the release paths that only they drive.
-``make scan-faults`` (scripts/scan_faults.tcl) counts them on the release
-database: of 398,432 stuck-at fault sites (two on every signal pin of the
+``make scan-faults`` (scripts/scan_faults.tcl) counts them on the 1.0
+database of run mend1224c: of 399,416 stuck-at fault sites (two on every signal pin of the
 logic cells, SRAMs and ports), 114 lie on the seven flops and on the cells
 that drive only them (their tie cells, and the buffers and inverters of
 ``rst_n`` and ``ring_rst_n``), 0.029%. That is an upper bound of the coverage

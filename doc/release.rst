@@ -525,8 +525,8 @@ Nothing is left in signoff/pending. These limits stay:
 - ``scan_en`` is held constant in both modes, so no path from it is timed. It must
   change only while the clocks are stopped.
 - The seven reset synchronizer flops are not on the scan chains. They and the cells
-  that drive only them hold 114 of the 398,432 stuck-at fault sites, 0.029%
-  (``make scan-faults``); no ATPG run has been made.
+  that drive only them hold 114 of the 399,416 stuck-at fault sites, 0.029%
+  (``make scan-faults`` on run mend1224c); no ATPG run has been made.
 
 Tools
 -----
