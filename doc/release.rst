@@ -45,11 +45,15 @@ runs one of those databases should read ``STATUS`` again three ring cycles after
 recorded figures compared, ended ``SIGNOFF PASS dardanelle_gbt: 30 passed; not
 applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS dardanelle_gbt_skip: 31
 passed; not applicable: antenna, levels, faults``. The speed grade's, from a clean
-worktree of e52fbdd, is given in its own section. ``make signoff`` has not been run from
-an empty build folder on the mended databases. The earlier three were rebuilt and signed off from a clean clone of 725201a
-(run clean1224, 12,417 s, runs/closure_1200.rst); the stages repeat at 8 threads, and
-the 1.0 eco stage's whole reroute gave its trial's database byte for byte, but the
-mended releases have not been shown to rebuild from a clean checkout.
+worktree of e52fbdd, is given in its own section. ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8``
+from an empty build folder (run clean1225, a clean clone of 754b171 brought to e52fbdd,
+whose changes are views and records only, before its first sign-off run) rebuilt 1.0 and
+1.1 and signed them off, ``SIGNOFF PASS`` for both with rebuilt, record and own checks
+passing; their routed, filled and final databases, DEF, netlist and views came out byte
+for byte those of mend1224c and mendskip1224. It was stopped in the speed grade's eco
+stage for time. The speed grade's stages through the route gave the same DEF as
+mend1200e's, and mend1200e's eco stage gave the same routed database as mend1200d's,
+but the speed grade has not been rebuilt from an empty folder to the end.
 
 Speed grade 1200 (release 1.2)
 ------------------------------

@@ -223,3 +223,8 @@ earlier trial, and 1.0's views from mend1224b and mend1224c are the same files.
 
 All three releases now have a signed-off database of the mended RTL: 1.0 on run
 mend1224c, 1.1 on run mendskip1224 and the speed grade on run mend1200e.
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` from an empty build folder (run clean1225,
+a clean clone of 754b171 brought to e52fbdd before its first sign-off run) rebuilt 1.0
+and 1.1 byte for byte and signed both off, then was stopped in the speed grade's eco
+stage for time. The speed grade's route in it wrote the same DEF as mend1200e's.

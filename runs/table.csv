@@ -60,3 +60,4 @@ mend1200c,eco,3.3,,-0.03,0,,,,"speed grade at 0389a36 with the swaps again after
 release1224,sign-off,11.2,0,2.0,0,0,8149.5,55.3,"signoff run --release of 1.0 (mend1224c) and 1.1 (mendskip1224) from a clean worktree of 58dc97f, lock and recorded figures compared: SIGNOFF PASS dardanelle_gbt 30 passed, dardanelle_gbt_skip 31 passed"
 mend1200d,sign-off (failed),3.3,0,2.4,0,0,8303.3,,"speed grade at c9ca788 (capture step): signoff --record, not committed: clocks failed, port_skew 49.5 ps at SS and 43.4 ps at TT against 41.7 ps (46 of 878 port registers early, hist_port/hout_valid 331.9 ps against a mean of 381.5 ps); the eco stage's first step had left port registers 43.2 ps from the mean already; 29 other checks pass"
 mend1200e,sign-off,8.3,0,3.0,0,0,8303.3,55.8,"speed grade at 754b171 with the clock step after the eco stage's route (nine clock buffers to RVT), make speed-final NUM_CORES=8; route database the same as mend1200d's; signoff --record: SIGNOFF PASS dardanelle_gbt_1200 30 passed, port_skew 39.0 ps at SS, 37.2 at TT, 36.1 at FF (limit 41.7); own checks pass (SLVT 20.4%, 9,210 flops on 9 chains, 560 spares), accumulate paths +118.9 ps; --release from a clean worktree of e52fbdd: SIGNOFF PASS 31 passed"
+clean1225,sign-off (stopped),11.2,0,2.0,0,0,8149.5,55.3,"make signoff NUM_CORES=8 SIGNOFF_JOBS=8 from an empty build folder, clean clone of 754b171 brought to e52fbdd before its first sign-off run: 1.0 and 1.1 rebuilt byte for byte (routed, filled and final databases, DEF, netlist, views as mend1224c and mendskip1224), SIGNOFF PASS dardanelle_gbt 30 passed and dardanelle_gbt_skip 31 passed, own checks pass; stopped in the speed grade's eco stage for time, its route giving the same DEF as mend1200e's; figures are 1.0's"

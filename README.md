@@ -31,11 +31,17 @@ The repository carries no release tags, so each release is named by the run and 
 commit of its sign-off. `signoff run --release` from a clean worktree of 58dc97f, with
 the lock and the recorded figures compared, ended `SIGNOFF PASS dardanelle_gbt: 30
 passed` and `SIGNOFF PASS dardanelle_gbt_skip: 31 passed`, and from a clean worktree of
-e52fbdd `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`. `make signoff` has not been
-run from an empty build folder on these databases: a clean checkout at 725201a rebuilt and signed off the
-earlier three (run clean1224, 12,417 s), and the stages are repeatable at 8 threads
-(the 1.0 eco stage's whole reroute rebuilt its trial's database byte for byte), but the
-mended releases have not been shown to rebuild from a clean checkout.
+e52fbdd `SIGNOFF PASS dardanelle_gbt_1200: 31 passed`. `make signoff NUM_CORES=8
+SIGNOFF_JOBS=8` from an empty build folder (run clean1225, a clean clone of 754b171 brought
+to e52fbdd, whose changes are views and records only, before its first sign-off run)
+rebuilt 1.0 and 1.1 and signed them off, `SIGNOFF PASS` for both with rebuilt, record
+and own checks passing. Their routed, filled and final databases, DEF, netlist and
+views came out byte for byte those of mend1224c and mendskip1224. The run was stopped
+in the speed grade's eco stage for time, so the speed grade has not been rebuilt from
+an empty folder to the end: its stages through the route gave the same DEF as
+mend1200e's (the same databases through the tree, the routed one differing in bytes
+but not in its DEF), and mend1200e's eco stage gave the same routed database as
+mend1200d's.
 
 In these rebuilds the eco stage's route of its delay cells into the existing wiring
 stopped with DRT-1231 on pins far from any new cell, in 1.0, in 1.1's functional ECO and
